@@ -220,14 +220,15 @@ proc trunk_lower_layers {bottom lowest} {
   return $layers
 }
 
+# RANGE is {BOTTOM LOWEST TOP}: the trunk routes from BOTTOM to TOP, and the layers
+# from BOTTOM to the one below LOWEST, the lowest clock layer, are blocked.
 # Runs trunk_pass.tcl on DB_IN in a session of its own and returns 1 when it wrote
 # DB_OUT with the trunk routed and clean, else 0, with its reason printed.
-proc run_trunk_pass {db_in db_out ports lower range margin_um report log} {
+proc run_trunk_pass {db_in db_out ports range margin_um report log} {
   file delete -force $db_out $report
   set ::env(TRUNK_DB_IN) $db_in
   set ::env(TRUNK_DB_OUT) $db_out
   set ::env(TRUNK_PORTS) $ports
-  set ::env(TRUNK_LOWER) $lower
   set ::env(TRUNK_RANGE) $range
   set ::env(TRUNK_MARGIN) $margin_um
   set ::env(TRUNK_REPORT) $report
@@ -245,10 +246,9 @@ proc run_trunk_pass {db_in db_out ports lower range margin_um report log} {
 # The detailed route of a level: the trunk first in a session of its own, then the
 # other nets with the trunk held. Returns 1 when the trunk was routed first.
 proc detailed_route_level {build_dir ports signal_range clock_range margin_um} {
-  set lower [trunk_lower_layers [lindex $signal_range 0] [lindex $clock_range 0]]
   set trunk_db $build_dir/5_2_trunk.odb
-  set used [run_trunk_pass $build_dir/5_1_global_route.odb $trunk_db $ports $lower \
-    [lindex $signal_range 0]-[lindex $clock_range end] $margin_um \
+  set used [run_trunk_pass $build_dir/5_1_global_route.odb $trunk_db $ports \
+    [list [lindex $signal_range 0] [lindex $clock_range 0] [lindex $clock_range end]] $margin_um \
     $build_dir/reports/5_2_trunk_drc.rpt $build_dir/5_2_trunk.log]
   read_db [expr {$used ? $trunk_db : "$build_dir/5_1_global_route.odb"}]
   set_routing_layers -signal [join $signal_range -] -clock [join $clock_range -]
