@@ -48,23 +48,33 @@ proc trunk_complement {area boxes} {
   return $rects
 }
 
-# a window round every pin shape of the trunk nets
-proc trunk_windows {block trunk margin_um} {
+# A window round every pin shape of the trunk nets, MARGIN_UM on each side but at most
+# CAP_UM across, centred on the shape: the check clock_layers allows pieces of 1 um
+# below the clock layers, and a window round a whole tall pin let the router lay
+# pieces of 1.04 to 1.19 um there (trunk pass on the partition of the first run).
+proc trunk_window {block x1 y1 x2 y2 margin cap} {
+  set width [expr {min($x2 - $x1 + 2 * $margin, $cap)}]
+  set height [expr {min($y2 - $y1 + 2 * $margin, $cap)}]
+  set cx [expr {($x1 + $x2) / 2}]
+  set cy [expr {($y1 + $y2) / 2}]
+  return [list [expr {$cx - $width / 2}] [expr {$cy - $height / 2}] [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]]
+}
+
+proc trunk_windows {block trunk margin_um {cap_um 0.9}} {
   set margin [trunk_um_to_dbu $block $margin_um]
+  set cap [trunk_um_to_dbu $block $cap_um]
   set windows {}
   foreach net $trunk {
     foreach iterm [$net getITerms] {
       foreach geometry [odb::dbITerm_getGeometries $iterm] {
         set rect [lindex $geometry 1]
-        lappend windows [list [expr {[$rect xMin] - $margin}] [expr {[$rect yMin] - $margin}] \
-          [expr {[$rect xMax] + $margin}] [expr {[$rect yMax] + $margin}]]
+        lappend windows [trunk_window $block [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $margin $cap]
       }
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-          lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+          lappend windows [trunk_window $block [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin $cap]
         }
       }
     }
