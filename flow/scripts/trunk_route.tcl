@@ -48,11 +48,13 @@ proc trunk_complement {area boxes} {
   return $rects
 }
 
-# A window round every pin shape of the trunk nets, MARGIN_UM on each side but at most
-# CAP_UM across, centred on the shape: the check clock_layers allows pieces of 1 um
-# below the clock layers, and a window round a whole tall pin let the router lay
-# pieces of 1.04 to 1.19 um there (trunk pass on the partition of the first run).
-proc trunk_window {block x1 y1 x2 y2 margin cap} {
+# A window round every pin of the trunk nets: the bounding box of the pin's shapes,
+# MARGIN_UM on each side but at most CAP_UM across, centred on the pin. The check
+# clock_layers allows pieces of 1 um below the clock layers; windows round each shape
+# of a clock gate's pin (an M2 bar of 0.4 um and M1 stubs) joined into regions of
+# 1.3 um, where the trunk route laid pieces of 1.04 to 1.19 um (trunk pass on the
+# partition of the first run).
+proc trunk_window {x1 y1 x2 y2 margin cap} {
   set width [expr {min($x2 - $x1 + 2 * $margin, $cap)}]
   set height [expr {min($y2 - $y1 + 2 * $margin, $cap)}]
   set cx [expr {($x1 + $x2) / 2}]
@@ -66,17 +68,12 @@ proc trunk_windows {block trunk margin_um {cap_um 0.9}} {
   set windows {}
   foreach net $trunk {
     foreach iterm [$net getITerms] {
-      foreach geometry [odb::dbITerm_getGeometries $iterm] {
-        set rect [lindex $geometry 1]
-        lappend windows [trunk_window $block [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $margin $cap]
-      }
+      set box [$iterm getBBox]
+      lappend windows [trunk_window [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin $cap]
     }
     foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend windows [trunk_window $block [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin $cap]
-        }
-      }
+      set box [$bterm getBBox]
+      lappend windows [trunk_window [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin $cap]
     }
   }
   return $windows
