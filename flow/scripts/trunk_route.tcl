@@ -52,8 +52,10 @@ proc trunk_complement {area boxes} {
 # MARGIN_UM on each side but at most CAP_UM across, centred on the pin. The check
 # clock_layers allows pieces of 1 um below the clock layers; windows round each shape
 # of a clock gate's pin (an M2 bar of 0.4 um and M1 stubs) joined into regions of
-# 1.3 um, where the trunk route laid pieces of 1.04 to 1.19 um (trunk pass on the
-# partition of the first run).
+# 1.3 um, where the trunk route laid pieces of 1.04 to 1.19 um (first trunk pass on
+# the partition). With one window a pin at most 0.9 um across, the windows of clock
+# gates packed less than 1 um apart, on different trunk nets, still joined, and
+# pieces of 1.01 to 1.44 um remained in 5 faults (second pass), so the cap is 0.7 um.
 proc trunk_window {x1 y1 x2 y2 margin cap} {
   set width [expr {min($x2 - $x1 + 2 * $margin, $cap)}]
   set height [expr {min($y2 - $y1 + 2 * $margin, $cap)}]
@@ -62,7 +64,7 @@ proc trunk_window {x1 y1 x2 y2 margin cap} {
   return [list [expr {$cx - $width / 2}] [expr {$cy - $height / 2}] [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]]
 }
 
-proc trunk_windows {block trunk margin_um {cap_um 0.9}} {
+proc trunk_windows {block trunk margin_um {cap_um 0.7}} {
   set margin [trunk_um_to_dbu $block $margin_um]
   set cap [trunk_um_to_dbu $block $cap_um]
   set windows {}
@@ -170,10 +172,14 @@ proc route_clock_trunk {trunk lower range margin_um drc_report} {
 
 # The trunk's wire is copied into fixed special shapes of the same nets, so that the
 # router keeps its spacing and leaves it alone. The router drops the ordinary wire of
-# a special net, so the wire is detached from its net meanwhile.
+# a special net, so the wire is detached from its net meanwhile. The trunk's pins are
+# taken off it too: with them on a special net, the router stopped with a
+# segmentation fault in dbITerm::setAccessPoint as it wrote its result (partition,
+# after 35 minutes of routing), and without them it did not.
 proc hold_clock_trunk {trunk} {
-  global trunk_detached_wires
+  global trunk_detached_wires trunk_pins
   set trunk_detached_wires [dict create]
+  set trunk_pins [dict create]
   set path_iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -199,15 +205,22 @@ proc hold_clock_trunk {trunk} {
     $net clearGuides
     $wire detach
     dict set trunk_detached_wires $net $wire
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm
+      $iterm disconnect
+    }
+    dict set trunk_pins $net $pins
     $net setSpecial
   }
 }
 
 proc release_clock_trunk {trunk} {
-  global trunk_detached_wires
+  global trunk_detached_wires trunk_pins
   foreach net $trunk {
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
     $net clearSpecial
+    foreach iterm [dict get $trunk_pins $net] { $iterm connect $net }
     if {[$net getWire] ne "NULL"} { error "trunk route: the router gave [$net getName] a wire of its own" }
     [dict get $trunk_detached_wires $net] attach $net
     if {[$net getWire] eq "NULL"} { error "trunk route: [$net getName] lost its wire" }

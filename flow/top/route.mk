@@ -14,7 +14,7 @@ top-picture: runs/wga_top_routed.png
 # $(call top_route_rule,STAGE,PREVIOUS)
 define top_route_rule
 $(STAMPS)/top-$(1).hash: $(STAMPS)/top-$(2).hash $(STAMPS)/grade.hash FORCE
-	$$(call content_stamp,flow/top/$(1).tcl $(TOP_ROUTE_COMMON) $(STAGE_EXTRA_$(1)) $(STAMPS)/top-$(2).hash)
+	$$(call content_stamp,flow/top/$(1).tcl $(TOP_ROUTE_COMMON) $(STAMPS)/top-$(2).hash)
 
 $(TOP_BUILD)/$(call top_route_output,$(1)).odb: $(STAMPS)/top-$(1).hash | $(TOP_BUILD)/$(call top_route_output,$(2)).odb $(GRADE_FILES)
 	mkdir -p $(TOP_BUILD)/logs
