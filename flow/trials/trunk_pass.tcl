@@ -3,7 +3,7 @@
 # (bottom routing layer, lowest clock layer, top clock layer), TRUNK_MARGIN (window
 # round each trunk pin, um), TRUNK_REPORT (violation report).
 # The database is written only when the trunk route leaves no violation.
-source [file join [file dirname [info script]] clock_trunk.tcl]
+source [file join [file dirname [info script]] .. scripts clock_trunk.tcl]
 source [file join [file dirname [info script]] trunk_route.tcl]
 
 read_db $::env(TRUNK_DB_IN)

@@ -1,5 +1,14 @@
 # Detailed route of the clock trunk on the clock layers, ahead of all other nets
 #
+# A trial, not part of the flow: no stage sources it. On the partition its trunk
+# route left 157.94 um of trunk wire below M5 in 5 faults with windows up to 0.9 um
+# across, and did not converge (3 violations) with windows up to 0.7 um; the record
+# is runs/wga_part_route_5.rst. To try it, the detailed-route stage of a level calls
+#   source flow/scripts/clock_trunk.tcl
+#   source flow/trials/trunk_route.tcl
+#   detailed_route_level $build_dir {clk} $signal_layers $clock_layers 0.36
+# in place of its read_db and detailed_route.
+#
 # The detailed router takes no layer range for a net of its own: given the whole
 # signal range it lays trunk wire below the clock layers, as pin-access jogs and as
 # short runs between two pins at one height, even where the global route left the
@@ -253,7 +262,7 @@ proc run_trunk_pass {db_in db_out ports range margin_um report log} {
   set ::env(TRUNK_MARGIN) $margin_um
   set ::env(TRUNK_REPORT) $report
   set status [catch {exec openroad -exit -no_init -threads [ord::thread_count] -log $log \
-    flow/scripts/trunk_pass.tcl > /dev/null 2>@1} message]
+    flow/trials/trunk_pass.tcl > /dev/null 2>@1} message]
   set summary [exec sh -c "grep -E '^trunk (route|pass):' $log || true"]
   puts $summary
   if {$status || ![file exists $db_out]} {
