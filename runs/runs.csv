@@ -73,3 +73,14 @@ wga_top-signoff-11,wga_top,signoff (stopped: exceptions and constrained failed),
 wga_top-signoff-12,wga_top,signoff --record,25.5,0.0,3.8,0,0,4409,30808,e2f7e09 (clean build),2026-12-21,runs/signoff_clean_1.rst
 wga_part-signoff-9,wga_part,signoff (record of four checks again),203.1,0.0,0.2,,,,,e2f7e09 (clean build),2026-12-21,runs/signoff_clean_1.rst
 wga_top-release-1,wga_top,signoff --release,25.5,0.0,3.8,0,0,4409,30808,e2f7e09 (clean build),2026-12-21,runs/signoff_clean_1.rst
+wga_part-trunk-1,wga_part,5_2 trunk-first route (trial; route of the other nets stopped in the tool),,,,,,,,d5295af (flow/trials),2026-12-21,runs/wga_part_route_5.rst
+wga_part-trunk-2,wga_part,5_2 trunk pass (trial),,,,,0,,,194cd6a (flow/trials),2026-12-21,runs/wga_part_route_5.rst
+wga_part-trunk-3,wga_part,5_2 trunk pass (trial),,,,,0,,,82c71ce (flow/trials),2026-12-21,runs/wga_part_route_5.rst
+wga_part-trunk-4,wga_part,5_2 route of the other nets with the trunk held (trial; two iterations),,,,,,,,82c71ce and pins taken off (flow/trials),2026-12-21,runs/wga_part_route_5.rst
+wga_part-trunk-5,wga_part,5_2 trunk pass (trial; stopped unconverged),,,,,3,,,d93ce13 (flow/trials),2026-12-21,runs/wga_part_route_5.rst
+wga_part-route-10,wga_part,6_1_final,192.8,0.0,0.2,0,0,7739,46196,a40c763 (clean build 2),2026-12-21,runs/signoff_clean_2.rst
+wga_part-signoff-10,wga_part,signoff --record,203.1,0.0,0.2,0,0,5847,46200,a40c763 (clean build 2),2026-12-21,runs/signoff_clean_2.rst
+wga_top-route-17,wga_top,6_2_final,28.1,0.0,7.2,0,0,,30813,a40c763 (clean build 2),2026-12-21,runs/signoff_clean_2.rst
+wga_top-signoff-13,wga_top,signoff --record (failed: drc and lvs on empty partitions in the GDS; slack on shift hold),21.9,0.0,-23.5,0,,4409,30814,a40c763 (clean build 2),2026-12-21,runs/signoff_clean_2.rst
+wga_top-lvs-1,wga_top,signoff --only lvs on a GDS streamed with the partition,,,,,,,,a40c763 with the GDS rule of this record,2026-12-21,runs/signoff_clean_2.rst
+wga_top-drc-1,wga_top,signoff --only drc on a GDS streamed with the partition,,,,,0,,,a40c763 with the GDS rule of this record,2026-12-21,runs/signoff_clean_2.rst

@@ -27,12 +27,14 @@ $(foreach index,$(shell seq 2 $(words $(TOP_ROUTE_CHAIN))), \
 
 # GDS
 # The kit has no layout for its SRAMs, so the banks here and the partition's own
-# macros stay empty cells. Without the routed partition's GDS the partitions stay
-# empty too.
+# macros stay empty cells.
 TOP_GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT_DIR)/lef/fakeram_256x64.lef $(VIEWS_DIR)/wga_part.lef
-TOP_GDS_FILES := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(wildcard build/wga_part/final.gds)
-TOP_GDS_EMPTY := $(if $(wildcard build/wga_part/final.gds),fake.*,fake.*|wga_part)
+# The partition's GDS is a prerequisite, not a file found when make starts: in a
+# clean build it does not exist yet then, and the top was streamed with empty
+# partitions, which sign-off's lvs failed (second clean build, run wga_top-signoff-13).
+TOP_GDS_FILES := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PART_BUILD)/final.gds
+TOP_GDS_EMPTY := fake.*
 
 $(TOP_BUILD)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(TOP_GDS_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -4,21 +4,26 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. The clean build of release 1.0 (`make signoff` in a fresh clone, runs/signoff_clean_1.rst) gives `SIGNOFF PASS` at the top (run `wga_top-signoff-12`, commit e2f7e09) and at the partition's release run (`wga_part-release-1`); the partition's own run in `make signoff` (`wga_part-signoff-7`) passed every check but the record of three figures that had moved, which the next run renewed. Three of the project's own checks miss: clock trunk wire below the clock layers at both levels, and the spread of the top's own clock pins. Each stands in signoff/pending with its figure and cause.
+The design is **not signed off**. The clean build of release 1.0 (`make signoff` in a fresh clone, runs/signoff_clean_1.rst) gives `SIGNOFF PASS` at the top (run `wga_top-signoff-12`, commit e2f7e09) and at the partition's release run (`wga_part-release-1`). A second clean build, on a new machine with an empty build folder (runs/signoff_clean_2.rst, commit a40c763, whose flow is release 1.0's), rebuilt the partition to the same figures and `SIGNOFF PASS` (run `wga_part-signoff-10`), but its top, the first built with the top SDCs of e2f7e09, fails sign-off (run `wga_top-signoff-13`): its GDS carried empty partitions, since the stream rule looked for the partition's GDS before the build had made it (the rule is fixed; see below), and hold in the shift mode misses by 23.5 ps at FF on 22 scan-enable endpoints (open). Three of the project's own checks miss as well: clock trunk wire below the clock layers at both levels, and the spread of the top's own clock pins. Each stands in signoff/pending with its figure and cause.
 
 ## Closed and open
 
-Closed in this build:
+Closed in release 1.0's build:
 
 - the scan enable is timed in the shift mode at both levels, from its port to every scan flop, clock gate and macro enable, and the flow buffers its port and repairs its hold;
 - hold at every input of a typical-only macro carries 7.2 ps of margin in both modes at both levels (specification, section Grade);
 - three of the four partition mutant survivors are caught by a bench at the partition's own ports;
 - flat timing reads the stand-alone SDC that the hand-off carries, and also judges the 40 ps spread inside each level.
 
+Found by the second clean build (runs/signoff_clean_2.rst):
+
+- the top's GDS rule found the partition's GDS only if it existed when make started, so a build from an empty folder streamed the top with empty partitions, and sign-off's lvs failed (`wga_part is not drawn as in its library`). The rule now takes the partition's GDS as a prerequisite. On the same database streamed with the partition by hand, sign-off's lvs and drc passed (runs `wga_top-lvs-1` and `wga_top-drc-1`, each alone); no whole top sign-off has run on a GDS made by the fixed rule;
+- hold in the shift mode at the top misses by 23.5 ps at FF and 11.5 ps at TT, from `scan_en` to the SE pins of 22 load-buffer registers (`u_load/entry[*]`). The enable's input delay counts from the clock at a reference register that sign-off picks at the clocks' mean arrival, here one under an unload gate at 186.1 ps, while the load registers are clocked at 237.8 ps: the same spread of the top's own clock pins that stands open below. The top of release 1.0 was built before the SDC change of e2f7e09 and passed; this is the first top built with it. Open, in signoff/pending.
+
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults, top 519.39 um below M6 in 72 faults. The global router ignores the clock layer range, so both levels now route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um and, in the partition, horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference; the partition was routed with the trunk pass only;
-- the top's own clock pins spread 50.3 ps at SS (project check `flat_timing` on the sign-off netlists) against 40 ps. Clock gates that come late are clocked from further up their branch, which took one netlist from 50.5 to 32.0 ps, but in the clean build every gate came early, and neither the register tree nor a delay buffer brought them later without spreading the rest.
+- clock trunk layers: partition 239.51 um below M5 in 19 faults (both clean builds), top 519.39 um below M6 in 72 faults in release 1.0 (run `wga_top-route-16`) and 532.41 um in 79 faults in the second clean build (run `wga_top-route-17`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um and, in the partition, horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool; it is not in the flow;
+- the top's own clock pins spread 50.3 ps at SS (project check `flat_timing` on release 1.0's sign-off netlists), and 62.0 ps on the second clean build's top, against 40 ps. Clock gates that come late are clocked from further up their branch, which took one netlist from 50.5 to 32.0 ps, but in the clean build every gate came early, and neither the register tree nor a delay buffer brought them later without spreading the rest.
 
 Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
 
@@ -33,7 +38,7 @@ The RTL is frozen at commit d9a0b3c: no file under rtl/ has changed since. Later
 
 ## Targets and results
 
-All figures come from release 1.0's clean build and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off netlists.
+All figures come from release 1.0's clean build and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off netlists. The second clean build's figures, which match these for the partition, are in runs/signoff_clean_2.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
