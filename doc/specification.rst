@@ -733,7 +733,7 @@ Scan
 
 Full scan uses ``SDFHx1_ASAP7_75t_R``, which has only an inverted output, so chains invert. The cells are swapped in by an odb script, because ``scan_replace`` fails on this kit. Each partition has two chains. The top has two chains of its own core-domain logic and one ring-domain chain shifted by ``ring_clk``, and each partition chain comes out on its own top port, 11 chains in all (numbered in the interface document, section Top-level ports). No chain mixes clocks or ends on a synchronizer's first stage. Clock gates are ``ICGx1_ASAP7_75t_R`` behind the wrapper ``wga_clock_gate``, with ``SE`` on ``scan_en``.
 
-The scan enable is a static test signal. The tester raises ``scan_en`` with the clocks stopped or running at the shift rate, shifts, lowers it, and gives the capture edge no earlier than one shift period (10 ns) after the fall, then raises it again at least one shift period before the next shift edge. Capture therefore also runs at the shift clock. The enable reaches every scan flop's ``SE`` pin, every clock gate's ``SE`` pin and the macro enable gating through a buffer tree of its own, built by the design rule repair to the 150 ps data transition limit. The shift mode leaves ``scan_en`` free and times it from the port against the shift clocks, with the shift port budget of 4 ns (40% of the period), at both levels. The functional mode holds it at 0. The flow gives the enable a port buffer like every other input, and its hold repair frees the enable and times it with the shift mode's hold budget, so that the tree is padded where it reaches flops next to the pin. The partition's timing views are written with the enable free, so that they carry its setup and hold arcs for the top's shift mode.
+The scan enable is a static test signal. The tester raises ``scan_en`` with the clocks stopped or running at the shift rate, shifts, lowers it, and gives the capture edge no earlier than one shift period (10 ns) after the fall, then raises it again at least one shift period before the next shift edge. Capture therefore also runs at the shift clock. The enable reaches every scan flop's ``SE`` pin, every clock gate's ``SE`` pin and the macro enable gating through a buffer tree of its own, built by the design rule repair to the 150 ps data transition limit. The shift mode leaves ``scan_en`` free and times it from the port against the shift clocks, with the shift port budget of 4 ns (40% of the period), at both levels. The functional mode holds it at 0. The flow gives the enable a port buffer like every other input, and its hold repair frees the enable and times it with the shift mode's budgets (the maximum delay as 4 ns into the 10 ns shift period, since capture follows the enable's fall by a shift period; the minimum delay 50 ps before the clock at the reference register, for the spread between the register that sign-off picks and the latest-clocked ones), so that the tree is padded where it reaches flops next to the pin. The partition's timing views are written with the enable free, so that they carry its setup and hold arcs for the top's shift mode.
 
 Floorplan
 ---------

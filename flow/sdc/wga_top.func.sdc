@@ -79,9 +79,17 @@ set_output_delay {*}$core_outside -max 750 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 # The flow frees the enable for hold repair, and then times it with the shift
 # mode's hold budget, so that its tree gets hold buffers where it is short.
-set_input_delay {*}$core_outside -max 750 [get_ports scan_en]
+# Capture comes at least one shift period after the enable falls (specification,
+# section Scan), so its maximum delay is the shift mode's: 4 ns into a 10 ns
+# period, which is -4.75 ns against the 1.25 ns of this mode's clock and of the
+# crossing bound. With the functional 0.75 ns, the enable's buffer tree (2.2 ns
+# to the far partition) missed setup on every endpoint, and the hold repair,
+# which does not worsen a setup miss, left the enable's hold misses beside its
+# port in place (run wga_top-signoff-13). Sign-off holds the enable at 0 in this
+# mode, so these lines time it in the flow only.
+set_input_delay {*}$core_outside -max -4750 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -max -4750 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[2]}]

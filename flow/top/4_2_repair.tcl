@@ -25,9 +25,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # The scan enable is freed for hold repair, so that the shift paths into the SI
 # pins are repaired too.
-unset_case_analysis [get_ports scan_en]
+free_scan_en_for_hold
 repair_timing -hold -hold_margin 15
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_en_again
 
 detailed_placement
 check_placement -verbose

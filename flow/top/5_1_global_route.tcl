@@ -42,9 +42,9 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
+free_scan_en_for_hold
 repair_timing -hold -hold_margin 15
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_en_again
 
 # The timing repair left a slew of 294 ps at a partition scan input in the first
 # routed run, so the design rules are repaired once more. A pin read 150.5 ps

@@ -132,3 +132,23 @@ proc report_clock_arrivals {path} {
   close $channel
 }
 
+
+# hold repair of the scan enable
+# Sign-off counts the enable's input delay from the register nearest the mean clock
+# arrival of the corner it times, which need not be the one that the flow picks
+# with both corners loaded, and the routed tree moves both. In the second clean
+# build the flow met every enable path at global route with its 15 ps margin,
+# while sign-off missed 22 of them by up to 23.5 ps at FF on the routed top, from
+# a reference register clocked 51.7 ps before the late load registers (run
+# wga_top-signoff-13); the flow's own reading of the routed top missed by 12.7 ps.
+# The enable is therefore repaired against an early arrival: its minimum input
+# delay counts 50 ps before the reference, in both the repair after the tree and
+# the one at global route. The shift period leaves its maximum delay free.
+set scan_en_hold_margin 50
+proc free_scan_en_for_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min -$::scan_en_hold_margin -add_delay [get_ports scan_en]
+}
+proc hold_scan_en_again {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
