@@ -138,10 +138,12 @@ test-project: checks-four-state
 
 # every level from its sources to GDS, then the sign-off command and the project's checks;
 # each part runs even when an earlier one fails, and the target fails if any did
+# SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: part-final part-views top-final
 	@status=0; \
-	signoff run signoff/wga_part.toml -j 8 || status=1; \
-	signoff run signoff/wga_top.toml -j 8 || status=1; \
+	signoff run signoff/wga_part.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/wga_top.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
