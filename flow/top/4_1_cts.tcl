@@ -106,6 +106,87 @@ proc clock_buffer {master net load_pins location name} {
   return ${name}_y
 }
 
+# registers far from their leaf
+# The builder's clusters keep a few registers far from the rest of their leaf. On
+# the second clean build's top, u_unload/event_line[23] hung 60 um from the eight
+# other registers of its leaf net: it was the top's latest clock pin, at 400.8 ps
+# at SS against 382 ps for the rest of the register tree, and the long wire made
+# the leaf's other pins 10 ps late (run wga_top-route-17). Leaves of the gated
+# scale lines held registers 20 to 31 um from the rest. A register more than 15 um
+# from the centre of the other registers of its leaf net moves to the leaf net of
+# the same tree whose registers' centre is nearest, where that is closer by
+# 5 um or more. The tree's leaf nets are those the builder names after its root.
+set far_limit 15.0
+proc leaf_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isClocked]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [string match BUF* [$master getName]]} continue
+    lappend registers $iterm
+  }
+  return $registers
+}
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+set trees [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(?:leaf_[0-9]+_|[0-9]+_[0-9]+__leaf_)(.+)$} [$net getName] -> root]} {
+    dict lappend trees $root $net
+  }
+}
+set rehung 0
+dict for {root nets} $trees {
+  if {[llength $nets] < 2} continue
+  set centres [dict create]
+  foreach net $nets {
+    set registers [leaf_registers $net]
+    if {[llength $registers]} { dict set centres $net [centre_of $registers] }
+  }
+  foreach net $nets {
+    set registers [leaf_registers $net]
+    if {[llength $registers] < 3} continue
+    foreach iterm $registers {
+      set others [lsearch -all -inline -not -exact $registers $iterm]
+      lassign [centre_of $others] centre_x centre_y
+      lassign [pin_centre $iterm] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance <= $far_limit} continue
+      set best ""
+      set best_distance [expr {$distance - 5.0}]
+      dict for {other centre} $centres {
+        if {$other eq $net} continue
+        lassign $centre other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} {
+        puts [format "cts: %s stays %.1f um from its leaf's registers, no leaf of %s nearer" \
+          [[$iterm getInst] getName] $distance $root]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      set registers $others
+      incr rehung
+      puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$net getName] $distance [$best getName] $best_distance]
+    }
+  }
+}
+puts "cts: $rehung registers moved to a nearer leaf net of their tree"
+
 # leaf buffers beside their registers
 # The tree builder keeps its buffers off the banks. Where the registers of a
 # gated scale line ring a bank, leaf buffers stood up to 45 um from their

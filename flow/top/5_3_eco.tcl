@@ -66,6 +66,152 @@ puts "eco: $swapped drivers swapped to SLVT"
 if {[llength $kept]} { puts "eco: drivers kept (flops, SLVT already or no SLVT twin): [join $kept {, }]" }
 report_check_types -max_slew -violators
 
+# The top's own clock pins: early gates slowed, without new routing
+# Flat timing allows the top's own clock pins, registers and banks, 40 ps of
+# spread at SS. The tree builder balances each gate's subtree only roughly: on the
+# second clean build's top every gate came early, the load data gate earliest, at
+# 340.4 ps against 382 ps for the latest ungated registers and up to 386 ps for
+# the banks (runs wga_top-route-13 and wga_top-route-17). A gate whose earliest
+# register comes more than 36 ps before the latest of the top's own clock pins
+# (4 ps of the 40 left for the difference to sign-off's extraction) has the
+# buffers of its subtree taken one flavour slower (SLVT to LVT to RVT), same
+# footprint and pins, one level at a time from the gate, one step a round; a step
+# of the gate's root buffer adds 7 to 14 ps at SS (trial on the routed top of run
+# wga_top-route-17). A step stands only while the gate's latest register
+# stays 1 ps before that latest pin, its registers' inputs keep 5 ps of hold at
+# FF, no clock pin of the subtree passes 90% of the slew limit, and the worst
+# setup slack stays above the lower of 5 ps and what it was.
+set trim_window_ps 36.0
+set trim_hold_floor_ps 5.0
+set trim_setup_floor_ps 5.0
+set trim_slower {SL L L R}
+proc own_clock_pins {} {
+  set pins [top_clock_sinks]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::macros} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  return $pins
+}
+# buffers under a gate, level by level from the gate, and its registers' clock
+# pins, found through buffers
+proc gate_subtree {gate} {
+  set levels {}
+  set registers {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set level {}
+    set next {}
+    foreach net $pending {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend level $inst
+          set driven [[$inst findITerm Y] getNet]
+          if {$driven ne "NULL"} { lappend next $driven }
+        } elseif {[$iterm isClocked]} {
+          lappend registers [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    if {[llength $level]} { lappend levels $level }
+    set pending $next
+  }
+  return [list $levels $registers]
+}
+# worst setup slack of any group; worst_slack read -1046.7 ps here after a
+# flavour swap where every path group's worst path read +28.1 ps
+proc setup_slack {} {
+  set worst inf
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc arrival_range {pins} {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+proc register_input_hold {registers} {
+  set worst inf
+  foreach clock_pin $registers {
+    foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction==input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+proc subtree_slew {buffers registers} {
+  set worst 0.0
+  foreach pin [concat $registers [lmap inst $buffers { get_pins [$inst getName]/A }]] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+set own_pins [own_clock_pins]
+lassign [arrival_range $own_pins] earliest latest
+puts [format "trim: top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+set trimmed 0
+set settled {}
+set slew_swaps $swaps
+foreach round {1 2 3 4 5 6 7 8} {
+  set changed 0
+  lassign [arrival_range $own_pins] earliest latest
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $settled} continue
+    lassign [gate_subtree $gate] levels registers
+    if {![llength $registers]} continue
+    lassign [arrival_range $registers] group_early group_late
+    if {$group_early >= $latest - $trim_window_ps} continue
+    # the first level from the gate with a buffer left to slow, one flavour
+    set step {}
+    foreach level $levels {
+      foreach inst $level {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $slew_swaps [$inst getName]] >= 0} continue
+        if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} continue
+        set slower [$db findMaster ${base}_ASAP7_75t_[dict get $trim_slower $flavour]]
+        if {$slower eq "NULL"} continue
+        lappend step $inst $master $slower
+      }
+      if {[llength $step]} break
+    }
+    if {![llength $step]} {
+      puts [format "trim: %s early (%.1f ps) with no buffer left to slow" [$gate getName] $group_early]
+      lappend settled [$gate getName]
+      continue
+    }
+    set setup_before [setup_slack]
+    foreach {inst master slower} $step { $inst swapMaster $slower }
+    lassign [arrival_range $registers] new_early new_late
+    set hold [register_input_hold $registers]
+    set slew [subtree_slew [concat {*}$levels] $registers]
+    set setup [setup_slack]
+    set fine [expr {$new_late <= $latest - 1.0 && $hold >= $trim_hold_floor_ps && $slew <= $threshold_ps
+      && $setup >= min($setup_before, $trim_setup_floor_ps)}]
+    puts [format "trim: %s %d buffers to %s: registers %.1f-%.1f ps to %.1f-%.1f ps, hold %.1f ps, slew %.1f ps, setup %.1f ps: %s" \
+      [$gate getName] [expr {[llength $step] / 3}] [[lindex $step 2] getName] $group_early $group_late $new_early $new_late \
+      $hold $slew $setup [expr {$fine ? "kept" : "undone"}]]
+    if {$fine} {
+      foreach {inst master slower} $step { lappend swaps [$inst getName] [$slower getName] }
+      incr trimmed [expr {[llength $step] / 3}]
+      incr changed
+    } else {
+      foreach {inst master slower} $step { $inst swapMaster [$db findMaster $master] }
+      lappend settled [$gate getName]
+    }
+  }
+  if {!$changed} break
+}
+lassign [arrival_range $own_pins] earliest latest
+puts [format "trim: %d buffer swaps; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps" $trimmed $earliest $latest [expr {$latest - $earliest}]]
+
 # Setup on the routed wires, without new routing
 # In the clean build a partition scan input, fed from the west edge across the
 # spine, missed setup at SS by 13 ps once routed (run wga_top-route-13). Every
