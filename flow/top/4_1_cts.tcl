@@ -413,6 +413,12 @@ if {$register_root eq ""} {
   error "no root buffer of the register tree"
 }
 set leaves [leaf_buffers $register_root]
+# The buffer and its net take a plain name with an index: named after the bank's
+# instance path, they were not found when the flow read its own parasitics back
+# (read_spef takes the slashes as hierarchy), so the flow timed the bank clock nets
+# without wires and read the banks 13.2 ps earlier than sign-off (trial on run
+# wga_top-route-18: 371.5 against 384.7 ps at SS).
+set bank_index 0
 foreach clock_pin $bank_clock_pins {
   set name [[$clock_pin getInst] getName]
   lassign [pin_centre $clock_pin] pin_x pin_y
@@ -426,8 +432,9 @@ foreach clock_pin $bank_clock_pins {
       set nearest $buffer
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clk_leaf_$name]
-  set net [odb::dbNet_create $block clk_$name]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clk_leaf_bank_$bank_index]
+  set net [odb::dbNet_create $block clk_bank_$bank_index]
+  incr bank_index
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net

@@ -121,11 +121,20 @@ proc gate_subtree {gate} {
   }
   return [list $levels $registers]
 }
-# worst setup slack of any group; worst_slack read -1046.7 ps here after a
-# flavour swap where every path group's worst path read +28.1 ps
+# worst slack of any group, from the paths themselves: after flavour swaps here,
+# worst_slack and report_worst_slack read -1046.7 and -1015.6 ps where every path
+# group's worst path read +28.1 and +24.2 ps
 proc setup_slack {} {
   set worst inf
   foreach path_end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path_end slack]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+proc hold_slack {} {
+  set worst inf
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] {
     set slack [get_property $path_end slack]
     if {$slack < $worst} { set worst $slack }
   }
@@ -223,7 +232,7 @@ set quickened 0
 # The paths are read into names before any other query, because a query that
 # brings the timing up to date frees them.
 foreach round {1 2 3} {
-  report_worst_slack -max -digits 1
+  puts [format "worst setup slack %.1f ps" [setup_slack]]
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
     set names {}
@@ -259,7 +268,7 @@ foreach round {1 2 3} {
   }
 }
 puts "eco: $quickened cells swapped to SLVT for setup"
-report_worst_slack -max -digits 1
+puts [format "worst setup slack %.1f ps" [setup_slack]]
 
 # Hold at the banks, without new routing
 # The banks have a typical view only, and sign-off times their pins with the
@@ -295,7 +304,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "eco: $slowed drivers of bank inputs swapped to a slower flavour"
-report_worst_slack -min -digits 1
+puts [format "worst hold slack %.1f ps" [hold_slack]]
 
 set fresh [odb::dbDatabase_create]
 odb::read_db $fresh $build_dir/5_2_detail_route.odb
