@@ -84,3 +84,7 @@ wga_top-route-17,wga_top,6_2_final,28.1,0.0,7.2,0,0,,30813,a40c763 (clean build 
 wga_top-signoff-13,wga_top,signoff --record (failed: drc and lvs on empty partitions in the GDS; slack on shift hold),21.9,0.0,-23.5,0,,4409,30814,a40c763 (clean build 2),2026-12-21,runs/signoff_clean_2.rst
 wga_top-lvs-1,wga_top,signoff --only lvs on a GDS streamed with the partition,,,,,,,,a40c763 with the GDS rule of this record,2026-12-21,runs/signoff_clean_2.rst
 wga_top-drc-1,wga_top,signoff --only drc on a GDS streamed with the partition,,,,,0,,,a40c763 with the GDS rule of this record,2026-12-21,runs/signoff_clean_2.rst
+wga_top-route-18,wga_top,6_2_final (trial from the placed top of clean build 2),24.2,0.0,7.4,0,0,,30807,749d75d (trial),2026-12-21,runs/wga_top_route_7.rst
+wga_top-signoff-14,wga_top,signoff (trial folder; failed levels and record only),19.9,0.0,6.9,0,0,4408,30808,749d75d (trial),2026-12-21,runs/wga_top_route_7.rst
+wga_top-route-19,wga_top,6_2_final (trial from the placed top of clean build 2),24.2,0.0,7.4,0,0,,30807,e699eb1 (trial),2026-12-21,runs/wga_top_route_7.rst
+wga_top-parasitics-1,wga_top,signoff --only parasitics layout (files for flat timing),,,,,,,,e699eb1 (trial),2026-12-21,runs/wga_top_route_7.rst
