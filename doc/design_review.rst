@@ -64,7 +64,7 @@ First review
      - Sign-off counts latency and skew per level and leaves out macro clock pins and hardened blocks, so 235 ps of flat spread can pass.
      - high
      - A flat timing script links both levels' netlists and parasitics and holds every register and macro clock pin to 600 ps late arrival and 100 ps spread. SRAM clock pins hang on the register tree.
-     - The project check ``flat_timing`` passes on runs ``wga_top-signoff-8`` and ``wga_part-signoff-5``. At SS the setup slack is +11.5 ps and the hold slack +31.3 ps, at FF +178.6 ps and +2.3 ps. The latest clock pin arrives at 402.5 ps at SS and the spread is 64.0 ps.
+     - The project check ``flat_timing`` passes on runs ``wga_top-signoff-8`` and ``wga_part-signoff-5``. At SS the setup slack is +11.5 ps and the hold slack +31.3 ps, at FF +178.6 ps and +2.3 ps. The latest clock pin arrives at 402.5 ps at SS and the spread is 64.0 ps. On the third clean build (runs ``wga_top-signoff-15`` and ``wga_part-signoff-11``) it passes with setup +10.4 ps and hold +20.7 ps at SS, +203.1 ps and +1.3 ps at FF, the latest clock pin at 384.7 ps and a spread of 45.9 ps, 35.6 ps inside the top and 35.4 ps inside each partition.
 
 Second review
 -------------

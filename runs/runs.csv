@@ -88,3 +88,7 @@ wga_top-route-18,wga_top,6_2_final (trial from the placed top of clean build 2),
 wga_top-signoff-14,wga_top,signoff (trial folder; failed levels and record only),19.9,0.0,6.9,0,0,4408,30808,749d75d (trial),2026-12-21,runs/wga_top_route_7.rst
 wga_top-route-19,wga_top,6_2_final (trial from the placed top of clean build 2),24.2,0.0,7.4,0,0,,30807,e699eb1 (trial),2026-12-21,runs/wga_top_route_7.rst
 wga_top-parasitics-1,wga_top,signoff --only parasitics layout (files for flat timing),,,,,,,,e699eb1 (trial),2026-12-21,runs/wga_top_route_7.rst
+wga_part-route-11,wga_part,6_1_final,192.8,0.0,0.2,0,0,7739,46196,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
+wga_part-signoff-11,wga_part,signoff --record,203.1,0.0,0.2,0,0,5847,46200,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
+wga_top-route-20,wga_top,6_2_final,24.2,0.0,7.4,0,0,,30807,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
+wga_top-signoff-15,wga_top,signoff --record,18.5,0.0,7.4,0,0,4408,30808,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst

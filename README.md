@@ -4,9 +4,15 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. The clean build of release 1.0 (`make signoff` in a fresh clone, runs/signoff_clean_1.rst) gives `SIGNOFF PASS` at the top (run `wga_top-signoff-12`, commit e2f7e09) and at the partition's release run (`wga_part-release-1`). A second clean build, on a new machine with an empty build folder (runs/signoff_clean_2.rst, commit a40c763, whose flow is release 1.0's), rebuilt the partition to the same figures and `SIGNOFF PASS` (run `wga_part-signoff-10`), but its top, the first built with the top SDCs of e2f7e09, fails sign-off (run `wga_top-signoff-13`): its GDS carried empty partitions, since the stream rule looked for the partition's GDS before the build had made it (the rule is fixed; see below), and hold in the shift mode misses by 23.5 ps at FF on 22 scan-enable endpoints (open). Three of the project's own checks miss as well: clock trunk wire below the clock layers at both levels, and the spread of the top's own clock pins. Each stands in signoff/pending with its figure and cause.
+The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit e699eb1, from an empty build folder (runs/signoff_clean_3.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-11`) and the top with 28 (run `wga_top-signoff-15`), die-area goals included, both recorded into runs/signoff.csv by that run. Every project check of that build passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed.
 
 ## Closed and open
+
+Closed in the third clean build (runs/signoff_clean_3.rst, causes in runs/wga_top_route_7.rst):
+
+- hold in the shift mode at the top's scan enable, which missed by 23.5 ps at FF in the second clean build (run `wga_top-signoff-13`): the flow's hold repair had found those endpoints and left them, because every enable path missed setup under the functional 0.75 ns budget (its buffer chain to the far partition is 2.2 ns long) and the repair does not worsen a setup miss. The flow now times the freed enable with the shift period's budget (capture follows the enable's fall by a shift period, specification section Scan) and 50 ps of extra hold margin against the reference register. Shift-mode hold is +7.4 ps at FF and +17.4 ps at TT (run `wga_top-signoff-15`);
+- the spread of the top's own clock pins: 35.6 ps at SS in flat timing against 40 ps (62.0 ps in the second clean build). Three causes were fixed: registers that the tree builder's clusters left far from their leaf (one 60 um away was the latest pin) now move to a nearer leaf of the same tree; early clock gates are slowed after routing by taking their subtree's buffers one flavour slower, with no wire change; and the banks' clock buffers and nets take plain names, since named after the bank's path the flow could not read their parasitics back and saw the banks 13.2 ps early;
+- the top's GDS is streamed with the partition's GDS as a prerequisite; sign-off's drc and lvs passed on the GDS of this build.
 
 Closed in release 1.0's build:
 
@@ -15,17 +21,13 @@ Closed in release 1.0's build:
 - three of the four partition mutant survivors are caught by a bench at the partition's own ports;
 - flat timing reads the stand-alone SDC that the hand-off carries, and also judges the 40 ps spread inside each level.
 
-Found by the second clean build (runs/signoff_clean_2.rst):
-
-- the top's GDS rule found the partition's GDS only if it existed when make started, so a build from an empty folder streamed the top with empty partitions, and sign-off's lvs failed (`wga_part is not drawn as in its library`). The rule now takes the partition's GDS as a prerequisite. On the same database streamed with the partition by hand, sign-off's lvs and drc passed (runs `wga_top-lvs-1` and `wga_top-drc-1`, each alone); no whole top sign-off has run on a GDS made by the fixed rule;
-- hold in the shift mode at the top misses by 23.5 ps at FF and 11.5 ps at TT, from `scan_en` to the SE pins of 22 load-buffer registers (`u_load/entry[*]`). The enable's input delay counts from the clock at a reference register that sign-off picks at the clocks' mean arrival, here one under an unload gate at 186.1 ps, while the load registers are clocked at 237.8 ps: the same spread of the top's own clock pins that stands open below. The top of release 1.0 was built before the SDC change of e2f7e09 and passed; this is the first top built with it. Open, in signoff/pending.
-
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults (both clean builds), top 519.39 um below M6 in 72 faults in release 1.0 (run `wga_top-route-16`) and 532.41 um in 79 faults in the second clean build (run `wga_top-route-17`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um and, in the partition, horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool; it is not in the flow;
-- the top's own clock pins spread 50.3 ps at SS (project check `flat_timing` on release 1.0's sign-off netlists), and 62.0 ps on the second clean build's top, against 40 ps. Clock gates that come late are clocked from further up their branch, which took one netlist from 50.5 to 32.0 ps, but in the clean build every gate came early, and neither the register tree nor a delay buffer brought them later without spreading the rest.
+- clock trunk layers: partition 239.51 um below M5 in 19 faults (all three clean builds, run `wga_part-route-11` in the third), top 516.61 um below M6 in 74 faults (run `wga_top-route-20`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um and, in the partition, horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool; it is not in the flow.
 
-Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
+Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; the top's own spread is 35.6 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
+
+Known weakness of the tools, worked round: in the top's ECO stage, after flavour swaps, `worst_slack` and `report_worst_slack` read -1015.6 ps where every path group's worst path read +24.2 ps (runs/wga_top_route_7.rst); the stage reads worst slacks from the paths.
 
 ## RTL freeze and outlines
 
@@ -38,38 +40,38 @@ The RTL is frozen at commit d9a0b3c: no file under rtl/ has changed since. Later
 
 ## Targets and results
 
-All figures come from release 1.0's clean build and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off netlists. The second clean build's figures, which match these for the partition, are in runs/signoff_clean_2.rst.
+All figures come from the third clean build (`make signoff` at commit e699eb1, runs/signoff_clean_3.rst) and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | `SIGNOFF PASS` | 27 checks pass; `record` failed on three figures that moved (timed endpoints 19,702 to 24,257, wire 224,748 to 233,966 um, exceptions 2 to 1) until the next run renewed them | `wga_part-signoff-7`, `wga_part-signoff-8` |
-| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them); its figures were recorded by this run (`--record`) | `wga_top-signoff-11` |
+| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed, figures recorded (`--record`) | `wga_part-signoff-11` |
+| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them), figures recorded (`--record`) | `wga_top-signoff-15` |
 | Die area goals | partition at most 15,470 um2, top at most 81,900 um2 | 15,467 and 81,900 um2 | as above |
-| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-7` |
-| Core clock, top | as above, partitions by their Liberty views | setup +25.5 ps (SS), hold +3.8 ps (FF, at an activation bank's write-data pin, 7.2 ps margin included, an estimate) and +30.8 ps (SS); shift setup +948.2 ps; TNS 0 | `wga_top-signoff-11` |
-| Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup +19.6 ps, hold +25.4 ps; FF: setup +207.8 ps, hold +1.3 ps; TNS 0; the check fails at SS on the spread inside the top (below) | `flat_timing` on the sign-off netlists |
+| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-11` |
+| Core clock, top | as above, partitions by their Liberty views | setup +18.5 ps (SS), hold +7.4 ps (FF, both modes) and +20.7 ps (SS); shift hold +17.4 ps (TT); shift setup +630.5 ps; TNS 0 | `wga_top-signoff-15` |
+| Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup +10.4 ps, hold +20.7 ps; FF: setup +203.1 ps, hold +1.3 ps; TNS 0; pass | `flat_timing` on the sign-off files |
 | Throughput | at least 1.0 position per cycle per partition | 1.0 (`bench_positions_per_cycle`) | sign-off bench, `test=workload` |
-| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-7` |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 23,003 at synthesis (21,295 without buffers and ties), 30,808 placed (173,003 cells over all levels) | `wga_top-signoff-11` |
-| SLVT share | at most 35% per level | partition 23.9%, top 13.4% | `slvt_share` on the final databases |
-| Partition utilization | 54% (52 to 56) | 53.8% | `wga_part-signoff-7`, `utilization` |
+| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-11` |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 23,003 at synthesis (21,295 without buffers and ties), 30,808 placed | `wga_top-signoff-15` |
+| SLVT share | at most 35% per level | partition 23.9%, top 13.1% | `slvt_share` on the final databases |
+| Partition utilization | 54% (52 to 56) | 53.8% | `utilization` on the final partition |
 | Channels between partitions | at most 12 um | 10.422 um | `channels` on the final top |
-| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 390.4 ps latest at SS over 23,436 clock pins | `wga_part-signoff-7`, `flat_timing` |
-| Skew | 100 ps flat, 40 ps per level | partition 32.3 ps (sign-off); top's own clock pins 50.3 ps (missed, listed); inside each partition 35.4 ps and flat 51.8 ps (`flat_timing`); the sign-off command's clock_skew figure at the top 49.1 ps | as named |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 519.39 um below M6 (72 faults): missed, listed | `clock_layers` on the final databases |
+| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 384.7 ps latest at SS over 23,436 clock pins | `wga_part-signoff-11`, `flat_timing` |
+| Skew | 100 ps flat, 40 ps per level | flat 45.9 ps; inside each partition 35.4 ps and over the top's own clock pins 35.6 ps (`flat_timing`); the sign-off command's figure 32.3 ps in the partition and 36.0 ps at the top | as named |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 516.61 um below M6 (74 faults): missed, listed | `clock_layers` on the final databases |
 | Hold margin at typical-only macros | 7.2 ps beyond the clock's 10 ps at every macro clock pin | met: the SDCs of both modes carry it and every hold figure above includes it | as named |
-| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-7`, `wga_top-signoff-11` |
+| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-11`, `wga_top-signoff-15` |
 | Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass | `scan_shift` on the sign-off netlists |
 | Four-state reset | no control output unknown after reset | pass, 15 control outputs known from cycle 32 to 2,064 | `four_state` |
-| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives) and 93.3% in a release run, which counts the top testbench alone; top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-7`, `wga_top-signoff-11` |
+| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives); top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-11`, `wga_top-signoff-15` |
 
 Runs are listed in runs/runs.csv, each with its record in runs/; runs/signoff.csv holds the figures that the sign-off command recorded from this build.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its design, flow and sign-off configuration are those of commit e2f7e09, built by `make signoff` in a fresh clone; runs/signoff_clean_1.rst tells how that build was stopped and restarted at each cause found on the way, each fixed in a commit, and that the last SDC change came after the top was built, so `make` at this commit would build the top again. `signoff run --release` gave `SIGNOFF PASS` at both levels: the partition with 28 checks (run `wga_part-release-1`, where the mutant figure counts the top testbench alone) and the top with 29 checks (run `wga_top-release-1`).
+Release 1.0 is commit a50e485, whose README first described it. Its design, flow and sign-off configuration are those of commit e2f7e09, built by `make signoff` in a fresh clone; runs/signoff_clean_1.rst tells how that build was stopped and restarted at each cause found on the way, each fixed in a commit, and that the last SDC change came after the top was built, so `make` at that commit would build the top again. `signoff run --release` gave `SIGNOFF PASS` at both levels: the partition with 28 checks (run `wga_part-release-1`, where the mutant figure counts the top testbench alone) and the top with 29 checks (run `wga_top-release-1`). The design's RTL is unchanged since; the flow and the top's SDCs have changed (runs/wga_top_route_7.rst).
 
-The hand-off is built by `make handoff` from that build into build/handoff: the partition's GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlists and SPEF per corner; the top's GDS with the partitions merged, netlists, SPEF and a stand-alone SDC per mode; the grade script and what it derives from the installed kit; the routed clock layer report of each level (excerpts in runs/handoff_1.rst); pin tables; and a manifest with each file's checksum and the run it comes from. doc/integration.rst describes its use.
+The hand-off is built by `make handoff` from a build into build/handoff, and the one of release 1.0 came from its build: the partition's GDS, abstract LEF, Liberty at SS, TT and FF (one corner a session), netlists and SPEF per corner; the top's GDS with the partitions merged, netlists, SPEF and a stand-alone SDC per mode; the grade script and what it derives from the installed kit; the routed clock layer report of each level (excerpts in runs/handoff_1.rst); pin tables; and a manifest with each file's checksum and the run it comes from. doc/integration.rst describes its use.
 
 ## Layout
 
@@ -78,7 +80,7 @@ The hand-off is built by `make handoff` from that build into build/handoff: the 
 | Partition | [runs/wga_part_placed.png](runs/wga_part_placed.png) | [runs/wga_part_routed.png](runs/wga_part_routed.png) |
 | Top | [runs/wga_top_placed.png](runs/wga_top_placed.png) | [runs/wga_top_routed.png](runs/wga_top_routed.png) |
 
-The placed pictures are drawn by flow/scripts/layout_picture.py from the placed databases of the first placement runs (`klayout -zz -r flow/scripts/layout_picture.py -rd layout=DEF -rd lefs=LEFS -rd out=PNG`), the routed ones by flow/part/6_3_picture.py from the final GDS of the clean build (`make part-picture top-picture`).
+The placed pictures are drawn by flow/scripts/layout_picture.py from the placed databases of the first placement runs (`klayout -zz -r flow/scripts/layout_picture.py -rd layout=DEF -rd lefs=LEFS -rd out=PNG`), the routed ones by flow/part/6_3_picture.py from the final GDS of the third clean build (`make part-picture top-picture`).
 
 ## Using the repository
 
