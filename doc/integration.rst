@@ -230,7 +230,7 @@ Clocks
      -
      - ``flat_timing``
 
-The slow view of the partition of run ``wga_part-signoff-7`` gives 208.4 ps of latency from its clock pin. Flat timing on runs ``wga_top-signoff-12`` and ``wga_part-signoff-7`` reads a spread of 51.8 ps against 100 ps over the 23,436 clock pins of both levels. Inside each level it reads 35.4 ps for every partition and 50.3 ps for the top's own clock pins, against 40 ps. The third clean build (``make signoff`` at commit e699eb1, runs ``wga_top-signoff-15`` and ``wga_part-signoff-11``), whose top tree moves far registers to a nearer leaf and slows early clock gates after routing, reads 35.6 ps there, 45.9 ps over all clock pins and 384.7 ps of latest arrival; no hand-off has been written from that build. The sign-off command reads 32.3 ps for the partition's registers (run ``wga_part-signoff-7``) and 49.1 ps for the top's (run ``wga_top-signoff-12``).
+The slow view of the partition of run ``wga_part-signoff-7`` gives 208.4 ps of latency from its clock pin. Flat timing on runs ``wga_top-signoff-12`` and ``wga_part-signoff-7`` reads a spread of 51.8 ps against 100 ps over the 23,436 clock pins of both levels. Inside each level it reads 35.4 ps for every partition and 50.3 ps for the top's own clock pins, against 40 ps. The third clean build (``make signoff`` at commit e699eb1, runs ``wga_top-signoff-15`` and ``wga_part-signoff-11``), whose top tree moves far registers to a nearer leaf and slows early clock gates after routing, reads 35.6 ps there, 45.9 ps over all clock pins and 384.7 ps of latest arrival; ``make handoff`` wrote a hand-off from that build too (28 files in its manifest), and the figures of this document's tables remain release 1.0's. The sign-off command reads 32.3 ps for the partition's registers (run ``wga_part-signoff-7``) and 49.1 ps for the top's (run ``wga_top-signoff-12``).
 
 The grade script (``flow/grade.tcl``) reads the installed kit and writes the derates and limits below into ``build/grade``, and the SDCs of the flow source them. The script must therefore be run against the kit in use before those SDCs are read. The stand-alone hand-off SDCs carry them written in. Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF.
 

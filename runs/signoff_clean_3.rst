@@ -104,3 +104,19 @@ read the same 35.6 ps.
 
 ``make signoff`` ended with status 2, from the clock layer check alone. The
 figures above were recorded into runs/signoff.csv by the two ``--record`` runs.
+
+Hand-off
+--------
+
+``make handoff`` then wrote the hand-off from this build (build/handoff, 28 files
+in its manifest, each checked against the run that judged it). Each stand-alone
+mode SDC timed the top alone exactly as its mode SDC did:
+
+.. code-block:: text
+
+   func   slack slow     setup     16.08 ps TNS       0.00 ps hold     20.70 ps TNS       0.00 ps
+   func   slack fast     setup    200.42 ps TNS       0.00 ps hold      7.40 ps TNS       0.00 ps
+   shift  slack slow     setup    628.03 ps TNS       0.00 ps hold     20.70 ps TNS       0.00 ps
+   shift  slack fast     setup   1107.79 ps TNS       0.00 ps hold      7.40 ps TNS       0.00 ps
+   clock_layers: FAIL 19 faults ... 239.51 um of trunk wire below M5
+   clock_layers: FAIL 74 faults ... 516.61 um of trunk wire below M6
