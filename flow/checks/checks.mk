@@ -27,7 +27,9 @@ checks_expect = mkdir -p $(CHECKS_LOGS); $(3) > $(CHECKS_LOGS)/$(1).log 2>&1; st
     echo "$(1): the bad input did not fail as it should"; exit 1; fi
 
 .PHONY: checks checks-placed checks-bad checks-four-state checks-slvt-share checks-utilization \
-  checks-channels checks-clock-layers checks-scan-shift checks-flat-timing
+  checks-channels checks-clock-layers checks-scan-shift checks-flat-timing \
+  checks-slvt-share-part checks-slvt-share-top checks-clock-layers-part checks-clock-layers-top \
+  checks-scan-shift-part checks-scan-shift-top
 
 checks: checks-four-state checks-slvt-share checks-utilization checks-channels \
   checks-clock-layers checks-scan-shift checks-flat-timing
@@ -35,8 +37,12 @@ checks: checks-four-state checks-slvt-share checks-utilization checks-channels \
 checks-four-state:
 	@$(call checks_run,four_state,python3 flow/checks/four_state.py)
 
-checks-slvt-share:
+# Each level has a target of its own, so that under make -k a failure at one level
+# does not keep the other's check from running.
+checks-slvt-share: checks-slvt-share-part checks-slvt-share-top
+checks-slvt-share-part:
 	@$(call checks_run,slvt_share_part,CHECK_DB=$(CHECKS_PART_DB) $(CHECKS_OPENROAD) flow/checks/slvt_share.tcl)
+checks-slvt-share-top:
 	@$(call checks_run,slvt_share_top,CHECK_DB=$(CHECKS_TOP_DB) $(CHECKS_OPENROAD) flow/checks/slvt_share.tcl)
 
 checks-utilization:
@@ -45,13 +51,17 @@ checks-utilization:
 checks-channels:
 	@$(call checks_run,channels,CHECK_DB=$(CHECKS_TOP_DB) $(CHECKS_OPENROAD) flow/checks/channels.tcl)
 
-checks-clock-layers:
+checks-clock-layers: checks-clock-layers-part checks-clock-layers-top
+checks-clock-layers-part:
 	@$(call checks_run,clock_layers_part,CHECK_DB=$(CHECKS_PART_DB) $(CHECKS_OPENROAD) flow/checks/clock_layers.tcl)
+checks-clock-layers-top:
 	@$(call checks_run,clock_layers_top,CHECK_DB=$(CHECKS_TOP_DB) $(CHECKS_OPENROAD) flow/checks/clock_layers.tcl)
 
-checks-scan-shift:
+checks-scan-shift: checks-scan-shift-part checks-scan-shift-top
+checks-scan-shift-part:
 	@$(call checks_run,scan_shift_part,python3 flow/checks/scan_shift.py $(CHECKS_PART_NETLIST) \
 	  --build $(CHECKS_BUILD)/scan_shift_part)
+checks-scan-shift-top:
 	@$(call checks_run,scan_shift_top,python3 flow/checks/scan_shift.py $(CHECKS_TOP_NETLIST) \
 	  $(CHECKS_PART_NETLIST) --top wga_top --build $(CHECKS_BUILD)/scan_shift_top)
 

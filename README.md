@@ -91,7 +91,7 @@ The test command is `make test`. It runs the sign-off command's design, bench, c
 | `make part-place` | partition: synthesis, floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, repair, detailed placement |
 | `make part-final part-views` | partition: clock tree, routing, slew repair on the extracted routed database (SLVT twins, no wire change), final database, GDS, abstract and Liberty views for the top, one corner a session |
 | `make top-place`, `make top-final` | top, on the routed partition's views, to placement or to GDS, with the same slew repair after routing |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's checks; `SIGNOFF_ARGS=--record` records both runs' figures into runs/signoff.csv. A failing line of a check target stops that target's recipe, so when the partition's clock layer check fails the top's does not run within it: `CHECK_DB=build/wga_top/final.odb openroad -exit -no_init -threads 2 flow/checks/clock_layers.tcl` runs it |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's checks; `SIGNOFF_ARGS=--record` records both runs' figures into runs/signoff.csv. Each check that judges both levels has a target per level, so a failure at one level does not keep the other's from running (at e699eb1 the top's clock layer check, which followed the partition's in one recipe, did not run within `make signoff` and ran by hand) |
 | `make model` | the Murphi models of the ring handshake and the read-modify-write lanes (outside CI) |
 | `make checks` | the project's checks of targets that the sign-off command does not measure |
 
