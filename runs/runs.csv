@@ -92,3 +92,5 @@ wga_part-route-11,wga_part,6_1_final,192.8,0.0,0.2,0,0,7739,46196,e699eb1 (clean
 wga_part-signoff-11,wga_part,signoff --record,203.1,0.0,0.2,0,0,5847,46200,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
 wga_top-route-20,wga_top,6_2_final,24.2,0.0,7.4,0,0,,30807,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
 wga_top-signoff-15,wga_top,signoff --record,18.5,0.0,7.4,0,0,4408,30808,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
+wga_part-release-2,wga_part,signoff --release,203.1,0.0,0.2,0,0,5847,46200,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
+wga_top-release-2,wga_top,signoff --release,18.5,0.0,7.4,0,0,4408,30808,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst

@@ -120,3 +120,18 @@ mode SDC timed the top alone exactly as its mode SDC did:
    shift  slack fast     setup   1107.79 ps TNS       0.00 ps hold      7.40 ps TNS       0.00 ps
    clock_layers: FAIL 19 faults ... 239.51 um of trunk wire below M5
    clock_layers: FAIL 74 faults ... 516.61 um of trunk wire below M6
+
+Release bars
+------------
+
+After ``make signoff``, ``signoff run --release`` ran once at each level on the same
+build, each with an ``--out`` of its own: ``SIGNOFF PASS`` for the partition with 28
+checks (run ``wga_part-release-2``; its mutant figure counts the top testbench
+alone, 93.3%, with survivors 2 and 24 as in release 1.0) and for the top with 29
+checks (run ``wga_top-release-2``), ``record`` included, so every figure matched
+the ones that ``make signoff`` had recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS wga_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wga_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

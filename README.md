@@ -4,7 +4,7 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit e699eb1, from an empty build folder (runs/signoff_clean_3.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-11`) and the top with 28 (run `wga_top-signoff-15`), die-area goals included, both recorded into runs/signoff.csv by that run. Every project check of that build passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed.
+The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit e699eb1, from an empty build folder (runs/signoff_clean_3.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-11`) and the top with 28 (run `wga_top-signoff-15`), die-area goals included, both recorded into runs/signoff.csv by that run; `signoff run --release` on the same build then passed too (runs `wga_part-release-2` and `wga_top-release-2`). Every project check of that build passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed.
 
 ## Closed and open
 
