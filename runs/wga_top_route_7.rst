@@ -101,8 +101,8 @@ the other registers of its leaf net to the leaf net of the same tree whose
 registers' centre is nearest, where that is 5 um closer or more; 37 registers
 moved (18 ungated, 18 in scale lines or unload entries, one in the ring tree), and
 the latest register at the tree stage went from 389.6 to 379.8 ps. The ECO stage
-after routing then slows early gates by cell flavour, without new wires (section
-Clock tree of the specification). On the routed database of ``wga_top-route-17``
+after routing then slows early gates by cell flavour, without new wires (specification,
+section Clock trees). On the routed database of ``wga_top-route-17``
 alone, the root buffer's step from SLVT to LVT added 7 to 9 ps and from LVT to RVT
 11 to 14 ps, and the spread went from 60.4 to 45.5 ps, held by the 400.8 ps pin
 that only the tree stage moves.

@@ -137,13 +137,13 @@ proc report_clock_arrivals {path} {
 # Sign-off counts the enable's input delay from the register nearest the mean clock
 # arrival of the corner it times, which need not be the one that the flow picks
 # with both corners loaded, and the routed tree moves both. In the second clean
-# build the flow met every enable path at global route with its 15 ps margin,
-# while sign-off missed 22 of them by up to 23.5 ps at FF on the routed top, from
-# a reference register clocked 51.7 ps before the late load registers (run
-# wga_top-signoff-13); the flow's own reading of the routed top missed by 12.7 ps.
-# The enable is therefore repaired against an early arrival: its minimum input
-# delay counts 50 ps before the reference, in both the repair after the tree and
-# the one at global route. The shift period leaves its maximum delay free.
+# build sign-off missed 22 enable endpoints beside the port by up to 23.5 ps at FF,
+# from a reference register clocked 51.7 ps before the late load registers (run
+# wga_top-signoff-13), and the flow's hold repair had left them (RSZ-0064) while
+# every enable path missed setup under the functional budget; the functional SDC
+# now gives the enable the shift period's budget. The enable's minimum input delay
+# also counts 50 ps before the reference in both hold repairs, after the tree and
+# at global route, for the spread between the reference and the latest registers.
 set scan_en_hold_margin 50
 proc free_scan_en_for_hold {} {
   unset_case_analysis [get_ports scan_en]
