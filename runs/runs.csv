@@ -94,3 +94,15 @@ wga_top-route-20,wga_top,6_2_final,24.2,0.0,7.4,0,0,,30807,e699eb1 (clean build 
 wga_top-signoff-15,wga_top,signoff --record,18.5,0.0,7.4,0,0,4408,30808,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
 wga_part-release-2,wga_part,signoff --release,203.1,0.0,0.2,0,0,5847,46200,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
 wga_top-release-2,wga_top,signoff --release,18.5,0.0,7.4,0,0,4408,30808,e699eb1 (clean build 3),2026-12-21,runs/signoff_clean_3.rst
+wga_top-trunk-1,wga_top,5_2 trunk repair by columns (trial; 52 nets break the rule),,,,,0,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_part-trunk-6,wga_part,5_2 trunk repair by columns (trial; stopped with DRT-1231),,,,,,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_top-trunk-2,wga_top,5_2 trunk repair with region blockages (trial; 2 iterations),,,,,40360,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_top-trunk-3,wga_top,5_2 trunk repair with region blockages (trial; 2 iterations; 7 nets break the rule),,,,,19193,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_part-trunk-7,wga_part,5_2 trunk repair with region blockages (trial; 2 iterations; 2 nets break the rule),,,,,166,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_top-trunk-4,wga_top,5_2 trunk repair with region blockages (trial; stopped unconverged),,,,,96,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_top-trunk-5,wga_top,5_2 trunk repair with 0.95 um windows (trial; 32 nets break the rule),,,,,18,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_part-trunk-8,wga_part,5_2 trunk repair with 0.95 um windows (trial; stopped with DRT-1231),,,,,,,,flow/trials/trunk_rip.tcl (earlier variant),2026-12-22,runs/trunk_rip_1.rst
+wga_top-trunk-6,wga_top,5_2 trunk repair with windows cut apart (trial; stopped unconverged),,,,,434,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
+wga_part-trunk-9,wga_part,5_2 trunk repair driver (trial; trunk step stopped twice with DRT-1231),,,,,,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
+wga_part-trunk-10,wga_part,5_2 trunk repair driver (trial; nets step stopped with DRT-1231),,,,,612,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
+wga_top-trunk-7,wga_top,5_2 trunk repair driver (trial; nets step stopped with DRT-1231),,,,,767,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
