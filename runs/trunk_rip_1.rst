@@ -157,9 +157,9 @@ limits of the router stop it short:
   (``DRT-1231``) at both levels, where the trunk's via stacks take the access
   points of a neighbouring pin inside a window.
 
-What the runs point to is placement, not routing: the faults sit where a clock gate
-and its balance buffer, or four gates and their leaf buffer, stand within 2 um of
-one another. Room of a few micrometres between such cells, before the tree is
-routed, would give each pin a via stack of its own and make the climb to the clock
-layers the router's shortest way. That changes the tree's placement at both levels
-and has not been tried.
+The faults sit where a clock gate and its balance buffer, or four gates and their
+leaf buffer, stand within 2 um of one another. Keep-outs of six sites round the
+trunk cells (0.32 um, third attempt at the top, runs/wga_top_route_5.rst) made no
+difference; room of several micrometres has not been tried, and the partition's
+M4 runs of up to 9.8 um between two pins outside the trunk's guides suggest that
+distance alone would not lift such a net either.
