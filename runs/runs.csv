@@ -106,3 +106,7 @@ wga_top-trunk-6,wga_top,5_2 trunk repair with windows cut apart (trial; stopped 
 wga_part-trunk-9,wga_part,5_2 trunk repair driver (trial; trunk step stopped twice with DRT-1231),,,,,,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
 wga_part-trunk-10,wga_part,5_2 trunk repair driver (trial; nets step stopped with DRT-1231),,,,,612,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
 wga_top-trunk-7,wga_top,5_2 trunk repair driver (trial; nets step stopped with DRT-1231),,,,,767,,,flow/trials/trunk_rip.tcl,2026-12-22,runs/trunk_rip_1.rst
+wga_part-route-12,wga_part,6_1_final,192.8,0.0,0.2,0,0,7739,46196,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst
+wga_part-signoff-12,wga_part,signoff --record,203.1,0.0,0.2,0,0,5847,46200,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst
+wga_top-route-21,wga_top,6_2_final,24.2,0.0,7.4,0,0,,30807,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst
+wga_top-signoff-16,wga_top,signoff --record,18.5,0.0,7.4,0,0,4408,30808,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst

@@ -4,7 +4,7 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit e699eb1, from an empty build folder (runs/signoff_clean_3.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-11`) and the top with 28 (run `wga_top-signoff-15`), die-area goals included, both recorded into runs/signoff.csv by that run; `signoff run --release` on the same build then passed too (runs `wga_part-release-2` and `wga_top-release-2`). Every project check of that build passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed.
+The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit 5648b82, from an empty build folder (the fourth clean build, runs/signoff_clean_4.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-12`) and the top with 28 (run `wga_top-signoff-16`), die-area goals included, both recorded into runs/signoff.csv by that run. It reproduced the third clean build (commit e699eb1, runs/signoff_clean_3.rst) byte for byte: the same final DEF at both levels and the same recorded figures; `signoff run --release` passed on that third build (runs `wga_part-release-2` and `wga_top-release-2`). Every project check passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the four attempts that missed.
 
 ## Closed and open
 
@@ -23,7 +23,7 @@ Closed in release 1.0's build:
 
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults (all three clean builds, run `wga_part-route-11` in the third), top 516.61 um below M6 in 74 faults (run `wga_top-route-20`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um and, in the partition, horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool; it is not in the flow.
+- clock trunk layers: partition 239.51 um below M5 in 19 faults (all four clean builds, run `wga_part-route-12` in the fourth), top 516.61 um below M6 in 74 faults (the third and fourth, run `wga_top-route-21`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. None of these is in the flow.
 
 Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; the top's own spread is 35.6 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
 
@@ -40,30 +40,30 @@ The RTL is frozen at commit d9a0b3c: no file under rtl/ has changed since. Later
 
 ## Targets and results
 
-All figures come from the third clean build (`make signoff` at commit e699eb1, runs/signoff_clean_3.rst) and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
+All figures come from the fourth clean build (`make signoff` at commit 5648b82, runs/signoff_clean_4.rst), whose layouts and recorded figures equal the third's (commit e699eb1, runs/signoff_clean_3.rst), and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed, figures recorded (`--record`) | `wga_part-signoff-11` |
-| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them), figures recorded (`--record`) | `wga_top-signoff-15` |
+| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed, figures recorded (`--record`) | `wga_part-signoff-12` |
+| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them), figures recorded (`--record`) | `wga_top-signoff-16` |
 | Die area goals | partition at most 15,470 um2, top at most 81,900 um2 | 15,467 and 81,900 um2 | as above |
-| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-11` |
-| Core clock, top | as above, partitions by their Liberty views | setup +18.5 ps (SS), hold +7.4 ps (FF, both modes) and +20.7 ps (SS); shift hold +17.4 ps (TT); shift setup +630.5 ps; TNS 0 | `wga_top-signoff-15` |
+| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-12` |
+| Core clock, top | as above, partitions by their Liberty views | setup +18.5 ps (SS), hold +7.4 ps (FF, both modes) and +20.7 ps (SS); shift hold +17.4 ps (TT); shift setup +630.5 ps; TNS 0 | `wga_top-signoff-16` |
 | Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup +10.4 ps, hold +20.7 ps; FF: setup +203.1 ps, hold +1.3 ps; TNS 0; pass | `flat_timing` on the sign-off files |
 | Throughput | at least 1.0 position per cycle per partition | 1.0 (`bench_positions_per_cycle`) | sign-off bench, `test=workload` |
-| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-11` |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 23,003 at synthesis (21,295 without buffers and ties), 30,808 placed | `wga_top-signoff-15` |
+| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-12` |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 23,003 at synthesis (21,295 without buffers and ties), 30,808 placed | `wga_top-signoff-16` |
 | SLVT share | at most 35% per level | partition 23.9%, top 13.1% | `slvt_share` on the final databases |
 | Partition utilization | 54% (52 to 56) | 53.8% | `utilization` on the final partition |
 | Channels between partitions | at most 12 um | 10.422 um | `channels` on the final top |
-| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 384.7 ps latest at SS over 23,436 clock pins | `wga_part-signoff-11`, `flat_timing` |
+| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 384.7 ps latest at SS over 23,436 clock pins | `wga_part-signoff-12`, `flat_timing` |
 | Skew | 100 ps flat, 40 ps per level | flat 45.9 ps; inside each partition 35.4 ps and over the top's own clock pins 35.6 ps (`flat_timing`); the sign-off command's figure 32.3 ps in the partition and 36.0 ps at the top | as named |
 | Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 516.61 um below M6 (74 faults): missed, listed | `clock_layers` on the final databases |
 | Hold margin at typical-only macros | 7.2 ps beyond the clock's 10 ps at every macro clock pin | met: the SDCs of both modes carry it and every hold figure above includes it | as named |
-| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-11`, `wga_top-signoff-15` |
+| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-12`, `wga_top-signoff-16` |
 | Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass | `scan_shift` on the sign-off netlists |
 | Four-state reset | no control output unknown after reset | pass, 15 control outputs known from cycle 32 to 2,064 | `four_state` |
-| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives); top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-11`, `wga_top-signoff-15` |
+| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives); top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-12`, `wga_top-signoff-16` |
 
 Runs are listed in runs/runs.csv, each with its record in runs/; runs/signoff.csv holds the figures that the sign-off command recorded from this build.
 
