@@ -110,3 +110,10 @@ wga_part-route-12,wga_part,6_1_final,192.8,0.0,0.2,0,0,7739,46196,5648b82 (clean
 wga_part-signoff-12,wga_part,signoff --record,203.1,0.0,0.2,0,0,5847,46200,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst
 wga_top-route-21,wga_top,6_2_final,24.2,0.0,7.4,0,0,,30807,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst
 wga_top-signoff-16,wga_top,signoff --record,18.5,0.0,7.4,0,0,4408,30808,5648b82 (clean build 4),2026-12-22,runs/signoff_clean_4.rst
+wga_top-trunk-8,wga_top,5_2 trunk routed ahead: stacks and upper part alone (trial; no fault on the trunk alone),,,,,0,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_part-trunk-11,wga_part,5_2 trunk routed ahead: stacks and upper part alone (trial; no fault on the trunk alone),,,,,0,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_top-trunk-9,wga_top,5_2 signal route with the trunk held as special wiring (trial; clock_layers pass; sign-off routing and extraction fail),,,,,0,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_part-trunk-12,wga_part,5_2 signal route with the trunk held as special wiring (trial; clock_layers pass; not taken further),,,,,,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_top-trunk-10,wga_top,5_2 signal route with the net wire type FIXED and the trunk wire put back (trial; 32 markers on trunk wire),,,,,,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_top-trunk-11,wga_top,5_2 signal route with the net wire type FIXED (trial; 8 faults on 5 trunk nets),,,,,0,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_part-trunk-13,wga_part,5_2 signal route with the net wire type FIXED (trial; result lost with the machine),,,,,,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
