@@ -117,3 +117,4 @@ wga_part-trunk-12,wga_part,5_2 signal route with the trunk held as special wirin
 wga_top-trunk-10,wga_top,5_2 signal route with the net wire type FIXED and the trunk wire put back (trial; 32 markers on trunk wire),,,,,,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
 wga_top-trunk-11,wga_top,5_2 signal route with the net wire type FIXED (trial; 8 faults on 5 trunk nets),,,,,0,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
 wga_part-trunk-13,wga_part,5_2 signal route with the net wire type FIXED (trial; result lost with the machine),,,,,,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
+wga_part-trunk-14,wga_part,5_2 signal route with the trunk encoded FIXED (trial; stopped at once on a patch in the trunk wire),,,,,0,,,c946b19 (trial branch; flow/trials/trunk_ahead.tcl),2026-12-22,runs/trunk_ahead_1.rst

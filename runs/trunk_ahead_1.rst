@@ -119,7 +119,13 @@ What limits the attempt
   near pins (5 nets at the top), which breaks the rule again.
 - A patch (``RECT``) in a trunk wire cannot be encoded again from Tcl (the
   decoder's offsets are not readable there); the procedure stops with an error if
-  one appears. Whether the wire of the runs above held any was not read.
+  one appears. It does: run ``wga_part-trunk-14`` (the partition from synthesis
+  at the trial commit, with the trunk steps in its flow, 8 threads) routed both
+  trunk steps with 0 violations, and its signal route stopped at once with
+  ``trunk route: clk_regs has a wire operation (8) that is not read here``, a
+  patch in the trunk's wire. Encoding the trunk as fixed needs the patch offsets,
+  which the Tcl decoder does not give; no level has been routed with the trunk
+  fixed.
 - Nets with a port or a block pin (6 at the top, 1 in the partition) are left to
   the flow's route.
 

@@ -23,7 +23,7 @@ Closed in release 1.0's build:
 
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults (all four clean builds, run `wga_part-route-12` in the fourth), top 516.61 um below M6 in 74 faults (the third and fourth, run `wga_top-route-21`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). The trial now encodes the trunk's wire as fixed, which no level has been routed with yet. None of these is in the flow.
+- clock trunk layers: partition 239.51 um below M5 in 19 faults (all four clean builds, run `wga_part-route-12` in the fourth), top 516.61 um below M6 in 74 faults (the third and fourth, run `wga_top-route-21`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). The trial now encodes the trunk's wire as fixed; its first run, on the partition, stopped where the trunk's wire holds a patch whose offsets the Tcl decoder does not give (run `wga_part-trunk-14`). None of these is in the flow.
 
 Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; the top's own spread is 35.6 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
 
