@@ -131,10 +131,19 @@ test-signoff:
 	signoff run signoff/wga_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wga_top.function
 	signoff run signoff/wga_part.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out build/signoff/wga_part.function
 
-test-project: checks-four-state
+test-project: checks-four-state check-trunk-selftest
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
 	python3 model/wga_model.py tests/cases/*.txt
+
+# the clock trunk route's re-encoding of a wire, on a synthetic wire and two bad copies
+.PHONY: check-trunk-selftest
+check-trunk-selftest:
+	@mkdir -p $(STAMPS)
+	$(OPENROAD) flow/scripts/trunk_ahead_selftest.tcl > $(STAMPS)/trunk_selftest.log 2>&1 \
+	  || { cat $(STAMPS)/trunk_selftest.log; exit 1; }
+	@grep '^selftest:' $(STAMPS)/trunk_selftest.log
+	@test "$$(grep -c -e '^selftest: round trip PASS' -e 'FAILED as it must' $(STAMPS)/trunk_selftest.log)" = 3
 
 # every level from its sources to GDS, then the sign-off command and the project's checks;
 # each part runs even when an earlier one fails, and the target fails if any did

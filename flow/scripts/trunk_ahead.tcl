@@ -1,17 +1,10 @@
 # Clock trunk route ahead of the signal route
 #
-# A trial, not part of the flow: no stage sources it; the record is
-# runs/trunk_ahead_1.rst. To try it at a level (LEVEL top or part), run
-# flow/trials/trunk_ahead_LEVEL_stacks.tcl and then
-# flow/trials/trunk_ahead_LEVEL_upper.tcl, each in an openroad session of its own,
-# after the stage 5_1_global_route, and in the level's 5_2_detail_route.tcl read
-# $build_dir/5_2_trunk_upper.odb in place of 5_1_global_route.odb, source
-# flow/scripts/clock_trunk.tcl and this file, and wrap detailed_route in
-#   set trunk_nets [trunk_route_nets [ord::get_db_block] PORTS]
-#   trunk_fix $trunk_nets
-#   detailed_route ...
-#   trunk_unfix $trunk_nets
-# where PORTS is clk in the partition and {clk ring_clk} at the top.
+# Stages 5_2_trunk_stacks and 5_2_trunk_upper of each level (flow/LEVEL/) run the
+# two parts below, each in an openroad session of its own, after 5_1_global_route;
+# the level's 5_2_detail_route.tcl reads 5_2_trunk_upper.odb and holds the trunk
+# nets fixed through the signal route (trunk_fix, trunk_unfix). The first trial
+# of the method is recorded in runs/trunk_ahead_1.rst.
 #
 # The level's rule (the specification, section Project checks, Clock trunk
 # layers) keeps the wire of every net above the leaf level of the clock tree on
@@ -577,6 +570,12 @@ proc trunk_wire_type {net type} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { error "trunk route: [$net getName] has no wire" }
   set before [trunk_wire_shapes $wire]
+  set raw_before [trunk_wire_raw $wire]
+  # A patch's offsets are not readable from Tcl through the decoder (getRect
+  # returns them through references); they are read from the wire's raw words,
+  # the k-th patch of the decoder being the k-th patch there.
+  set rects [trunk_wire_rects $wire]
+  set rect_index 0
   # the wire's operations, read in full before it is written again
   set ops {}
   set decoder [odb::dbWireDecoder]
@@ -612,8 +611,13 @@ proc trunk_wire_type {net type} {
       lappend ops [list bterm [$decoder getBTerm]]
     } elseif {$op == $odb::dbWireDecoder_RULE} {
       lappend ops [list rule [$decoder getRule]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      if {$rect_index >= [llength $rects]} {
+        error "trunk route: [$net getName] has more patches in its decoded wire than in its raw words"
+      }
+      lappend ops [list rect {*}[lindex $rects $rect_index]]
+      incr rect_index
     } else {
-      # a patch (RECT) among them: its offsets cannot be read from Tcl
       error "trunk route: [$net getName] has a wire operation ($op) that is not read here"
     }
   }
@@ -660,15 +664,57 @@ proc trunk_wire_type {net type} {
       }
       tech_via { dict set ids [lindex $entry 1] [$encoder addTechVia [lindex $entry 2]] }
       via { dict set ids [lindex $entry 1] [$encoder addVia [lindex $entry 2]] }
+      rect { $encoder addRect {*}[lrange $entry 1 4] }
       iterm { $encoder addITerm [lindex $entry 1] }
       bterm { $encoder addBTerm [lindex $entry 1] }
       rule { error "trunk route: [$net getName] has a rule that follows no path" }
     }
   }
   $encoder end
+  if {$rect_index != [llength $rects]} {
+    error "trunk route: [$net getName] has [llength $rects] patches in its raw words, $rect_index decoded"
+  }
   if {[trunk_wire_shapes $wire] ne $before} {
     error "trunk route: [$net getName] has other shapes once encoded as $type"
   }
+  if {[trunk_wire_raw $wire] ne $raw_before} {
+    error "trunk route: [$net getName] has other raw words once encoded as $type"
+  }
+}
+
+# Raw words of a wire (dbWire getOpcode, getData), with the wire type of the
+# words that start a path (PATH, SHORT, JUNCTION: codes 0 to 2 in the low five
+# bits of the opcode, the type above them) masked off: a wire encoded again
+# with another type must give the same list.
+proc trunk_wire_raw {wire} {
+  set words {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    set opcode [$wire getOpcode $i]
+    if {($opcode & 0x1f) <= 2} { set opcode [expr {$opcode & 0x1f}] }
+    lappend words [list $opcode [$wire getData $i]]
+  }
+  return $words
+}
+
+# The patches of a wire in their order, {dx1 dy1 dx2 dy2} each: a RECT word
+# (code 14 in the low five bits) and three OPERAND words (code 11).
+proc trunk_wire_rects {wire} {
+  set rects {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) != 14} continue
+    if {$i + 3 >= $length} { error "trunk route: a patch at word $i of a wire has no offsets" }
+    set rect [list [$wire getData $i]]
+    foreach j {1 2 3} {
+      set k [expr {$i + $j}]
+      if {([$wire getOpcode $k] & 0x1f) != 11} { error "trunk route: a patch at word $i of a wire has no operand at word $k" }
+      lappend rect [$wire getData $k]
+    }
+    lappend rects $rect
+    incr i 3
+  }
+  return $rects
 }
 
 # every shape of a wire, {layer x1 y1 x2 y2} each (a via by its name and
@@ -702,4 +748,30 @@ proc trunk_fix {nets} {
 
 proc trunk_unfix {nets} {
   foreach net $nets { trunk_wire_type $net ROUTED }
+}
+
+# the shapes of each net's wire, by net name
+proc trunk_snapshot {nets} {
+  set shapes [dict create]
+  foreach net $nets {
+    set wire [$net getWire]
+    dict set shapes [$net getName] [expr {$wire eq "NULL" ? {} : [trunk_wire_shapes $wire]}]
+  }
+  return $shapes
+}
+
+# how many nets of a snapshot have other shapes now; their names are printed
+proc trunk_changed {block before} {
+  set changed 0
+  dict for {name shapes} $before {
+    set net [$block findNet $name]
+    set wire [expr {$net eq "NULL" ? "NULL" : [$net getWire]}]
+    set now [expr {$wire eq "NULL" ? {} : [trunk_wire_shapes $wire]}]
+    if {$now ne $shapes} {
+      puts "trunk route: $name has other shapes after the signal route"
+      incr changed
+    }
+  }
+  puts "trunk route: $changed of [dict size $before] trunk nets changed by the signal route"
+  return $changed
 }

@@ -1,11 +1,12 @@
-# Self-test of trunk_wire_type (flow/trials/trunk_ahead.tcl), a trial outside the
-# flow: a synthetic wire (two paths, a junction, a via, extended ends) is encoded
-# as FIXED and back as ROUTED and must come out the same; a copy of the procedure
-# that drops the point extensions must fail its shape check. Run from the
-# repository's root: openroad -no_init -exit flow/trials/trunk_ahead_selftest.tcl
+# Self-test of trunk_wire_type (flow/scripts/trunk_ahead.tcl), part of the
+# clock trunk route: a synthetic wire (three paths, a junction, a via, extended ends, patches)
+# is encoded as FIXED and back as ROUTED and must come out the same, word for
+# word; a copy of the procedure that drops the point extensions must fail its
+# shape check, and one that drops the patches its check of the raw words. Run from the
+# repository's root: openroad -no_init -exit flow/scripts/trunk_ahead_selftest.tcl
 source flow/scripts/kit.tcl
 source flow/scripts/clock_trunk.tcl
-source flow/trials/trunk_ahead.tcl
+source flow/scripts/trunk_ahead.tcl
 read_lef $::kit_dir/lef/asap7_tech_1x_201209.lef
 set db [ord::get_db]
 set tech [$db getTech]
@@ -25,6 +26,7 @@ proc selftest_net {block name via} {
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath [$tech findLayer M2] ROUTED
   $encoder addPoint 1000 1000
+  $encoder addRect -40 -30 40 30
   set junction [$encoder addPoint 5000 1000]
   $encoder addTechVia $via
   $encoder addPoint 5000 9000
@@ -33,6 +35,7 @@ proc selftest_net {block name via} {
   $encoder addPoint 9000 1000 20
   $encoder newPath [$tech findLayer M2] ROUTED
   $encoder addPoint 20000 20000
+  $encoder addRect -18 -90 18 90
   $encoder end
   return $net
 }
@@ -56,11 +59,16 @@ proc selftest_ops {net} {
 
 set net [selftest_net $block good $via]
 set before [selftest_ops $net]
+set raw_before [trunk_wire_raw [$net getWire]]
+set rects [trunk_wire_rects [$net getWire]]
+if {$rects ne {{-40 -30 40 30} {-18 -90 18 90}}} { error "selftest: the patches read back as $rects" }
 trunk_wire_type $net FIXED
 set fixed [selftest_ops $net]
 trunk_wire_type $net ROUTED
 set after [selftest_ops $net]
 if {$after ne $before} { error "selftest: the round trip changed the wire" }
+if {[trunk_wire_raw [$net getWire]] ne $raw_before} { error "selftest: the round trip changed the raw words" }
+if {[lsearch -exact -index 0 $before 8] < 0} { error "selftest: the wire has no patch" }
 foreach entry $fixed {
   if {[lindex $entry 1] ne "FIXED"} { error "selftest: an operation is not FIXED: $entry" }
 }
@@ -77,3 +85,13 @@ if {![catch {trunk_wire_type_bad $net FIXED} message]} {
   error "selftest: the shape check passed a wire without its extensions"
 }
 puts "selftest: bad copy FAILED as it must: $message"
+
+# bad input: the replay without patches
+set bad [string map {{rect { $encoder addRect {*}[lrange $entry 1 4] }} {rect {}}} $body]
+if {$bad eq $body} { error "selftest: the second bad copy could not be made" }
+proc trunk_wire_type_bad {net type} $bad
+set net [selftest_net $block bad2 $via]
+if {![catch {trunk_wire_type_bad $net FIXED} message]} {
+  error "selftest: the raw check passed a wire without its patches"
+}
+puts "selftest: bad copy without patches FAILED as it must: $message"

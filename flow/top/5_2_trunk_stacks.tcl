@@ -1,10 +1,10 @@
 # Clock trunk route, first part: a via stack from each trunk pin to a pin box on
-# the lowest clock layer (flow/trials/trunk_ahead.tcl).
-source flow/part/settings.tcl
+# the lowest clock layer (flow/scripts/trunk_ahead.tcl).
+source flow/top/settings.tcl
 source flow/scripts/clock_trunk.tcl
-source flow/trials/trunk_ahead.tcl
+source flow/scripts/trunk_ahead.tcl
 # pin boxes keep this far from each other along and across the lowest clock layer, um
-set trunk_box_clearances {0.6 0.1}
+set trunk_box_clearances {0.2 0.1}
 trunk_route_stacks $build_dir/5_1_global_route.odb $build_dir/5_2_trunk_stacks.odb \
-  $build_dir/5_2_trunk_boxes.txt $build_dir/reports/5_2_trunk_stacks_drc.rpt clk \
+  $build_dir/5_2_trunk_boxes.txt $build_dir/reports/5_2_trunk_stacks_drc.rpt {clk ring_clk} \
   [lindex $signal_layers 0] $clock_layers $trunk_box_clearances
