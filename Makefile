@@ -1,6 +1,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# TRUNK_AHEAD=1 routes the clock trunk of each level ahead of the signal route
+# (flow/scripts/trunk_ahead.tcl, stages 5_2_trunk_stacks and 5_2_trunk_upper);
+# 0, the default, is the route of the last signed-off build.
+TRUNK_AHEAD ?= 0
+export TRUNK_AHEAD
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:

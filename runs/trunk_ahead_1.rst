@@ -1,6 +1,12 @@
 Clock trunk routed ahead of the signal route (trial)
 ====================================================
 
+Since commit 9019bb8 the method is in the flow and its scripts lie elsewhere:
+flow/trials/trunk_ahead.tcl is flow/scripts/trunk_ahead.tcl, the level scripts
+are the stages flow/{part,top}/5_2_trunk_{stacks,upper}.tcl, and the self-test
+is flow/scripts/trunk_ahead_selftest.tcl; runs/trunk_ahead_2.rst records the runs
+made with it. The paths below are those of the trial.
+
 The project check clock_layers fails at both levels of the fourth clean build
 (runs/signoff_clean_4.rst): 239.51 um of trunk wire below M5 in 19 faults on 13
 trunk nets in the partition (run ``wga_part-route-12``), 516.61 um below M6 in 74

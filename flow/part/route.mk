@@ -1,15 +1,16 @@
 # clock tree, routing, final database, GDS and views of the partition
-ROUTE_STAGES := 4_1_cts 4_2_repair 5_1_global_route 5_2_trunk_stacks 5_2_trunk_upper 5_2_detail_route 5_3_eco 6_1_final
+ROUTE_STAGES := 4_1_cts 4_2_repair 5_1_global_route $(if $(filter 1,$(TRUNK_AHEAD)),5_2_trunk_stacks 5_2_trunk_upper) 5_2_detail_route 5_3_eco 6_1_final
 ROUTE_COMMON := flow/part/corners.tcl flow/scripts/clock_trunk.tcl $(PART_COMMON)
 ROUTE_CHAIN := 3_4_detail_place $(ROUTE_STAGES)
 route_output = $(if $(filter 6_1_final,$(1)),final,$(1))
-# the clock trunk route's procedures, read by the stages from 5_2_trunk_stacks to 5_2_detail_route
+# the clock trunk route's procedures, read by the stages from 5_2_trunk_stacks to
+# 5_2_detail_route, whose stamps also hold the TRUNK_AHEAD setting
 route_extra = $(if $(filter 5_2_%,$(1)),flow/scripts/trunk_ahead.tcl)
 
 # $(call route_stage_rule,STAGE,PREVIOUS)
 define route_stage_rule
 $(STAMPS)/part-$(1).hash: $(STAMPS)/part-$(2).hash $(STAMPS)/grade.hash FORCE
-	$$(call content_stamp,flow/part/$(1).tcl $(call route_extra,$(1)) $(ROUTE_COMMON) $(STAMPS)/part-$(2).hash)
+	$$(call content_stamp,flow/part/$(1).tcl $(call route_extra,$(1)) $(ROUTE_COMMON) $(STAMPS)/part-$(2).hash,$(if $(filter 5_2_%,$(1)),trunk_ahead=$(TRUNK_AHEAD)))
 
 $(PART_BUILD)/$(call route_output,$(1)).odb: $(STAMPS)/part-$(1).hash | $(PART_BUILD)/$(call route_output,$(2)).odb $(GRADE_FILES)
 	$(OPENROAD) -threads $(PART_THREADS) -log $(PART_BUILD)/$(1).log flow/part/$(1).tcl > /dev/null 2>&1 \

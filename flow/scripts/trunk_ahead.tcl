@@ -1,10 +1,12 @@
 # Clock trunk route ahead of the signal route
 #
-# Stages 5_2_trunk_stacks and 5_2_trunk_upper of each level (flow/LEVEL/) run the
-# two parts below, each in an openroad session of its own, after 5_1_global_route;
-# the level's 5_2_detail_route.tcl reads 5_2_trunk_upper.odb and holds the trunk
-# nets fixed through the signal route (trunk_fix, trunk_unfix). The first trial
-# of the method is recorded in runs/trunk_ahead_1.rst.
+# With TRUNK_AHEAD=1 (make), the stages 5_2_trunk_stacks and 5_2_trunk_upper of
+# each level (flow/LEVEL/) run the two parts below, each in an openroad session of
+# its own, after 5_1_global_route, and the level's 5_2_detail_route.tcl reads
+# 5_2_trunk_upper.odb and holds the trunk nets fixed through the signal route
+# (trunk_fix, trunk_unfix). The default, TRUNK_AHEAD=0, leaves the trunk to the
+# signal route, as in the last signed-off build. The records are
+# runs/trunk_ahead_1.rst (trial) and runs/trunk_ahead_2.rst (in the flow).
 #
 # The level's rule (the specification, section Project checks, Clock trunk
 # layers) keeps the wire of every net above the leaf level of the clock tree on
@@ -503,6 +505,7 @@ proc trunk_route_upper {db_in db_out boxes_file report ports clock_layers} {
   }
   trunk_append_wires $out_block $scratch
   trunk_join_ends $out_block $net_boxes $stack_ends $scratch $out_layer $layer
+  trunk_bridge_gaps $out_block [trunk_route_nets $out_block $ports] $clock_layers [trunk_dbu $out_block 0.2]
   odb::write_db $out $db_out
 }
 
@@ -774,4 +777,145 @@ proc trunk_changed {block before} {
   }
   puts "trunk route: $changed of [dict size $before] trunk nets changed by the signal route"
   return $changed
+}
+
+# Gaps along one track between two pieces of one trunk net on LAYER: the ends of
+# a stack and of the upper part can stop a few tens of nm apart in a pin box, and
+# such a gap breaks the layer's end-of-line keep-out, which neither route sees
+# (the upper part takes the stack's shapes as its pin, and the signal route does
+# not judge two fixed shapes): run wga_part-trunk-15 left one on M5 that
+# sign-off's routing check found (runs/trunk_ahead_2.rst). Returns
+# {net layer x1 y1 x2 y2} for each gap of at most MAX_GAP dbu, the box of the
+# gap itself, between pieces of equal width on the same track.
+proc trunk_gaps {block nets layer_names max_gap} {
+  set tech [$block getTech]
+  set gaps {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach name $layer_names {
+      set layer [$tech findLayer $name]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      # pieces by track: across range -> list of along ranges
+      set tracks [dict create]
+      foreach shape [trunk_layer_shapes $wire $layer] {
+        lassign $shape x1 y1 x2 y2
+        if {$vertical} {
+          dict lappend tracks [list $x1 $x2] [list $y1 $y2]
+        } else {
+          dict lappend tracks [list $y1 $y2] [list $x1 $x2]
+        }
+      }
+      dict for {across alongs} $tracks {
+        # merged along ranges, then the gaps between neighbours
+        set merged {}
+        foreach range [lsort -integer -index 0 $alongs] {
+          lassign $range a b
+          if {[llength $merged] && $a <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $b)}]
+          } else {
+            lappend merged [list $a $b]
+          }
+        }
+        for {set i 1} {$i < [llength $merged]} {incr i} {
+          set from [lindex $merged [expr {$i - 1}] 1]
+          set to [lindex $merged $i 0]
+          if {$to - $from > $max_gap} continue
+          lassign $across c1 c2
+          if {$vertical} {
+            lappend gaps [list [$net getName] $name $c1 $from $c2 $to]
+          } else {
+            lappend gaps [list [$net getName] $name $from $c1 $to $c2]
+          }
+        }
+      }
+    }
+  }
+  return $gaps
+}
+
+# Fills each gap of trunk_gaps with a piece of its layer, of the width of the
+# pieces it joins, where no other shape on the layer (another net's wire, the
+# supply grid, a block) comes within the layer's spacing of the piece. Returns
+# the gaps left open.
+proc trunk_bridge_gaps {block nets layer_names max_gap} {
+  set tech [$block getTech]
+  set gaps [trunk_gaps $block $nets $layer_names $max_gap]
+  set bin [trunk_dbu $block 5.0]
+  set bins [trunk_fixed_bins $block $layer_names $bin]
+  # other nets' wire on the layers
+  foreach other [$block getNets] {
+    if {[$other isSpecial]} continue
+    set wire [$other getWire]
+    if {$wire eq "NULL"} continue
+    foreach name $layer_names {
+      foreach shape [trunk_layer_shapes $wire [$tech findLayer $name]] {
+        trunk_bin_add bins wire,$name [concat $shape [list [$other getName]]] $bin
+      }
+    }
+  }
+  set open {}
+  set bridged 0
+  foreach gap $gaps {
+    lassign $gap name layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    set spacing [$layer getSpacing]
+    if {[trunk_bin_hits $bins $layer_name [list $x1 $y1 $x2 $y2] $spacing $bin]
+        || [trunk_bridge_blocked $bins $layer_name $name [list $x1 $y1 $x2 $y2] $spacing $bin]} {
+      puts "trunk route: gap of $name on $layer_name at $x1 $y1 $x2 $y2 left open: another shape is within [$layer getSpacing] dbu"
+      lappend open $gap
+      continue
+    }
+    set net [$block findNet $name]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set width [expr {$vertical ? $x2 - $x1 : $y2 - $y1}]
+    if {$width != [$layer getWidth]} {
+      puts "trunk route: gap of $name on $layer_name at $x1 $y1 $x2 $y2 left open: its pieces are $width dbu wide, not the layer's [$layer getWidth]"
+      $encoder end
+      lappend open $gap
+      continue
+    }
+    # a path of the layer's width whose ends, extended by half the width, reach
+    # half a width into each piece
+    $encoder newPath $layer ROUTED
+    if {$vertical} {
+      set cx [expr {($x1 + $x2) / 2}]
+      $encoder addPoint $cx $y1
+      $encoder addPoint $cx $y2
+    } else {
+      set cy [expr {($y1 + $y2) / 2}]
+      $encoder addPoint $x1 $cy
+      $encoder addPoint $x2 $cy
+    }
+    $encoder end
+    incr bridged
+  }
+  puts "trunk route: [llength $gaps] gaps of at most $max_gap dbu along a track in trunk wire on [join $layer_names {, }], $bridged filled, [llength $open] left open"
+  set left [llength [trunk_gaps $block $nets $layer_names $max_gap]]
+  if {$left != [llength $open]} {
+    error "trunk route: $left gaps found after the fill, [llength $open] expected"
+  }
+  return $open
+}
+
+# whether a wire of another net than NAME on LAYER comes within CLEAR of BOX
+proc trunk_bridge_blocked {bins layer name box clear bin} {
+  lassign $box x1 y1 x2 y2
+  set x1 [expr {$x1 - $clear}]
+  set y1 [expr {$y1 - $clear}]
+  set x2 [expr {$x2 + $clear}]
+  set y2 [expr {$y2 + $clear}]
+  for {set ix [expr {$x1 / $bin}]} {$ix <= $x2 / $bin} {incr ix} {
+    for {set iy [expr {$y1 / $bin}]} {$iy <= $y2 / $bin} {incr iy} {
+      if {![dict exists $bins wire,$layer,$ix,$iy]} continue
+      foreach other [dict get $bins wire,$layer,$ix,$iy] {
+        lassign $other a1 b1 a2 b2 owner
+        if {$owner eq $name} continue
+        if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} { return 1 }
+      }
+    }
+  }
+  return 0
 }

@@ -1,9 +1,10 @@
-TOP_ROUTE_STAGES := 4_1_cts 4_2_repair 5_1_global_route 5_2_trunk_stacks 5_2_trunk_upper 5_2_detail_route 5_3_eco 6_1_fill
+TOP_ROUTE_STAGES := 4_1_cts 4_2_repair 5_1_global_route $(if $(filter 1,$(TRUNK_AHEAD)),5_2_trunk_stacks 5_2_trunk_upper) 5_2_detail_route 5_3_eco 6_1_fill
 TOP_ROUTE_COMMON := flow/top/settings.tcl flow/scripts/kit.tcl flow/scripts/report.tcl flow/scripts/clock_trunk.tcl $(TOP_SDC) \
 	$(VIEWS_DIR)/wga_part.lef $(VIEWS_DIR)/wga_part_slow.lib $(VIEWS_DIR)/wga_part_fast.lib $(STAMPS)/grade.hash
 TOP_ROUTE_CHAIN := 3_4_detail_place $(TOP_ROUTE_STAGES) 6_2_final
 top_route_output = $(if $(filter 6_2_final,$(1)),final,$(1))
-# the clock trunk route's procedures, read by the stages from 5_2_trunk_stacks to 5_2_detail_route
+# the clock trunk route's procedures, read by the stages from 5_2_trunk_stacks to
+# 5_2_detail_route, whose stamps also hold the TRUNK_AHEAD setting
 top_route_extra = $(if $(filter 5_2_%,$(1)),flow/scripts/trunk_ahead.tcl)
 
 .PHONY: top-cts top-route top-final top-picture
@@ -16,7 +17,7 @@ top-picture: runs/wga_top_routed.png
 # $(call top_route_rule,STAGE,PREVIOUS)
 define top_route_rule
 $(STAMPS)/top-$(1).hash: $(STAMPS)/top-$(2).hash $(STAMPS)/grade.hash FORCE
-	$$(call content_stamp,flow/top/$(1).tcl $(call top_route_extra,$(1)) $(TOP_ROUTE_COMMON) $(STAMPS)/top-$(2).hash)
+	$$(call content_stamp,flow/top/$(1).tcl $(call top_route_extra,$(1)) $(TOP_ROUTE_COMMON) $(STAMPS)/top-$(2).hash,$(if $(filter 5_2_%,$(1)),trunk_ahead=$(TRUNK_AHEAD)))
 
 $(TOP_BUILD)/$(call top_route_output,$(1)).odb: $(STAMPS)/top-$(1).hash | $(TOP_BUILD)/$(call top_route_output,$(2)).odb $(GRADE_FILES)
 	mkdir -p $(TOP_BUILD)/logs
