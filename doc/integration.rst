@@ -364,4 +364,4 @@ Flat timing (``flat_timing``) ran on the sign-off netlists and parasitics of run
 
 All paths into or out of an SRAM macro rest on the typical-only view. The worst setup in ``shift`` lies on the scan enable at both levels, at a scan enable pin in the partition and from ``scan_en`` to ``ring_out_valid`` at the top. The sign-off DRC deck ran on 173 of the top's 864 windows (run ``wga_top-signoff-12``).
 
-One target is missed and stands in the project's open items: the clock layers. The ``clock_layers`` check finds 239.51 um of partition trunk wire below M5 in 19 faults (run ``wga_part-route-9``) and 519.39 um of top trunk wire below M6 in 72 faults (run ``wga_top-route-16``), in short pieces near the pins, because the global router ignores the clock layer range. In the third and fourth clean builds they read 239.51 um in 19 faults (runs ``wga_part-route-11`` and ``wga_part-route-12``) and 516.61 um in 74 faults (runs ``wga_top-route-20`` and ``wga_top-route-21``); most of the top's faulty nets join pins that stand within 2 um, such as a clock gate and its balance buffer (runs/trunk_rip_1.rst). A trial that routes the trunk ahead of every other net (runs/trunk_ahead_1.rst) left the top's trunk without a fault on its own (run ``wga_top-trunk-8``) and with 8 faults on 5 nets, 160.45 um below M6, once the other nets were routed round it (run ``wga_top-trunk-11``); it is not in the flow, and the hand-off's layouts are those of the fourth clean build. The spread of the top's own clock pins, 48.7 ps by the flow's extraction in release 1.0 (run ``wga_top-route-16``) against 40 ps (section Clocks), is met by the third clean build at 35.6 ps in flat timing.
+One target is missed and stands in the project's open items: the clock layers. The ``clock_layers`` check finds 239.51 um of partition trunk wire below M5 in 19 faults (run ``wga_part-route-9``) and 519.39 um of top trunk wire below M6 in 72 faults (run ``wga_top-route-16``), in short pieces near the pins, because the global router ignores the clock layer range. In the third and fourth clean builds they read 239.51 um in 19 faults (runs ``wga_part-route-11`` and ``wga_part-route-12``) and 516.61 um in 74 faults (runs ``wga_top-route-20`` and ``wga_top-route-21``); most of the top's faulty nets join pins that stand within 2 um, such as a clock gate and its balance buffer (runs/trunk_rip_1.rst). A trial that routes the trunk ahead of every other net (runs/trunk_ahead_1.rst) left the top's trunk without a fault on its own (run ``wga_top-trunk-8``) and with 8 faults on 5 nets, 160.45 um below M6, once the other nets were routed round it (run ``wga_top-trunk-11``). The flow now offers that route behind ``make TRUNK_AHEAD=1`` with the trunk held fixed (runs/trunk_ahead_2.rst): it left no fault at either level (57.81 um of pin access below M5 in the partition, run ``wga_part-trunk-15``; 147.29 um below M6 at the top, run ``wga_top-trunk-12``), but its one build did not pass sign-off, so it is not the default, and the hand-off's layouts are those of the fourth clean build. The spread of the top's own clock pins, 48.7 ps by the flow's extraction in release 1.0 (run ``wga_top-route-16``) against 40 ps (section Clocks), is met by the third clean build at 35.6 ps in flat timing.

@@ -118,3 +118,8 @@ wga_top-trunk-10,wga_top,5_2 signal route with the net wire type FIXED and the t
 wga_top-trunk-11,wga_top,5_2 signal route with the net wire type FIXED (trial; 8 faults on 5 trunk nets),,,,,0,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
 wga_part-trunk-13,wga_part,5_2 signal route with the net wire type FIXED (trial; result lost with the machine),,,,,,,,flow/trials/trunk_ahead.tcl (earlier variant),2026-12-22,runs/trunk_ahead_1.rst
 wga_part-trunk-14,wga_part,5_2 signal route with the trunk encoded FIXED (trial; stopped at once on a patch in the trunk wire),,,,,0,,,c946b19 (trial branch; flow/trials/trunk_ahead.tcl),2026-12-22,runs/trunk_ahead_1.rst
+wga_part-trunk-15,wga_part,5_2_detail_route with the trunk routed ahead and held fixed (clock_layers PASS: 57.81 um below M5; no fault),,,,0,0,,,9019bb8 (folder of a clean start at fea3db9 up to 5_1),2026-12-22,runs/trunk_ahead_2.rst
+wga_part-signoff-13,wga_part,signoff --record (failed: routing; one end-of-line gap in trunk wire),202.1,0.0,2.3,0,3,5847,46200,9019bb8 (as wga_part-trunk-15),2026-12-22,runs/trunk_ahead_2.rst
+wga_top-trunk-12,wga_top,6_2_final with the trunk routed ahead and held fixed (clock_layers PASS: 147.29 um below M6; no fault),5.4,0.0,2.1,0,0,,30927,9019bb8 (as wga_part-trunk-15),2026-12-22,runs/trunk_ahead_2.rst
+wga_top-signoff-17,wga_top,signoff --record (failed: slack by 0.95 ps at SS; levels),-0.9,0.0,2.1,0,0,4419,30928,9019bb8 (as wga_part-trunk-15),2026-12-22,runs/trunk_ahead_2.rst
+wga_part-trunk-16,wga_part,6_1_final with the trunk routed ahead and the gap fill (clock_layers PASS: 57.81 um; no gap; sign-off routing check alone PASS),194.2,0.0,1.8,0,0,7739,46196,14a0ccf gap fill before the TRUNK_AHEAD switch (as wga_part-trunk-15 up to 5_1),2026-12-22,runs/trunk_ahead_2.rst

@@ -4,7 +4,7 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit 5648b82, from an empty build folder (the fourth clean build, runs/signoff_clean_4.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-12`) and the top with 28 (run `wga_top-signoff-16`), die-area goals included, both recorded into runs/signoff.csv by that run. It reproduced the third clean build (commit e699eb1, runs/signoff_clean_3.rst) byte for byte: the same final DEF at both levels and the same recorded figures; `signoff run --release` passed on that third build (runs `wga_part-release-2` and `wga_top-release-2`). Every project check passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the five attempts that missed.
+The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit 5648b82, from an empty build folder (the fourth clean build, runs/signoff_clean_4.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-12`) and the top with 28 (run `wga_top-signoff-16`), die-area goals included, both recorded into runs/signoff.csv by that run. It reproduced the third clean build (commit e699eb1, runs/signoff_clean_3.rst) byte for byte: the same final DEF at both levels and the same recorded figures; `signoff run --release` passed on that third build (runs `wga_part-release-2` and `wga_top-release-2`). Every project check passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed. Since that build the flow can route the clock trunk ahead of the signal route (`make TRUNK_AHEAD=1`, runs/trunk_ahead_2.rst): with it the clock trunk layer check passes at both levels, but the one build made with it did not pass sign-off (the partition's routing check, on one end-of-line gap in trunk wire that the flow now fills; the top's setup by 0.95 ps at SS) nor flat timing at SS (setup -13.2 ps, the top's own spread 42.0 ps against 40), so the default flow is still the signed-off route of the fourth clean build.
 
 ## Closed and open
 
@@ -23,7 +23,7 @@ Closed in release 1.0's build:
 
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults (all four clean builds, run `wga_part-route-12` in the fourth), top 516.61 um below M6 in 74 faults (the third and fourth, run `wga_top-route-21`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). The trial now encodes the trunk's wire as fixed; its first run, on the partition, stopped where the trunk's wire holds a patch whose offsets the Tcl decoder does not give (run `wga_part-trunk-14`). None of these is in the flow.
+- clock trunk layers: partition 239.51 um below M5 in 19 faults (all four clean builds, run `wga_part-route-12` in the fourth), top 516.61 um below M6 in 74 faults (the third and fourth, run `wga_top-route-21`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). A sixth attempt put that route into the flow, behind `make TRUNK_AHEAD=1` (stages `5_2_trunk_stacks` and `5_2_trunk_upper`, flow/scripts/trunk_ahead.tcl, runs/trunk_ahead_2.rst), with the trunk held fixed through the signal route by encoding its wire with fixed paths, patches included (read from the wire's raw words; `make check-trunk-selftest` in `make test` checks the re-encoding and fails on two bad copies). Both levels then routed with no violation and the signal route left every trunk net as it was; the clock trunk layer check passed on the final databases: partition 57.81 um of pin access below M5 (run `wga_part-trunk-15`), top 147.29 um below M6 (run `wga_top-trunk-12`), no fault at either level. Sign-off of that build failed: at the partition, the routing check found one end-of-line keep-out gap of 0.042 um between two pieces of one trunk net on M5, where the stack's and the upper part's via enclosures stop short of each other (run `wga_part-signoff-13`); the upper step now fills such gaps, and the partition routed again with the fill has none left, routes with no violation and keeps 57.81 um in the clock layer check (run `wga_part-trunk-16`, where sign-off's routing check, run alone, passed); at the top, setup missed by 0.95 ps at SS on one endpoint, from the input `load_valid` to `u_load/entry[0][59]` (run `wga_top-signoff-17`; the flow's own figure was +5.4 ps), and `levels` failed on the partition's result. Flat timing at SS failed too (setup -13.2 ps, TNS -38.7 ps, the top's own spread 42.0 ps against 40), and the top's scan shift check timed out at 1800 s under load and was not run again. Until one `make TRUNK_AHEAD=1 signoff` from a clean checkout passes, the default stays the route of the fourth clean build.
 
 Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; the top's own spread is 35.6 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
 
@@ -58,7 +58,7 @@ All figures come from the fourth clean build (`make signoff` at commit 5648b82, 
 | Channels between partitions | at most 12 um | 10.422 um | `channels` on the final top |
 | Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 384.7 ps latest at SS over 23,436 clock pins | `wga_part-signoff-12`, `flat_timing` |
 | Skew | 100 ps flat, 40 ps per level | flat 45.9 ps; inside each partition 35.4 ps and over the top's own clock pins 35.6 ps (`flat_timing`); the sign-off command's figure 32.3 ps in the partition and 36.0 ps at the top | as named |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 516.61 um below M6 (74 faults): missed, listed | `clock_layers` on the final databases |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 516.61 um below M6 (74 faults): missed, listed. With `TRUNK_AHEAD=1` (not signed off, runs/trunk_ahead_2.rst): partition 57.81 um, top 147.29 um, no fault | `clock_layers` on the final databases; `wga_part-trunk-15`, `wga_top-trunk-12` |
 | Hold margin at typical-only macros | 7.2 ps beyond the clock's 10 ps at every macro clock pin | met: the SDCs of both modes carry it and every hold figure above includes it | as named |
 | Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-12`, `wga_top-signoff-16` |
 | Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass | `scan_shift` on the sign-off netlists |
@@ -91,6 +91,7 @@ The test command is `make test`. It runs the sign-off command's design, bench, c
 | `make part-place` | partition: synthesis, floorplan, macros, pins, taps, power grid, scan swap, placement, scan stitch, repair, detailed placement |
 | `make part-final part-views` | partition: clock tree, routing, slew repair on the extracted routed database (SLVT twins, no wire change), final database, GDS, abstract and Liberty views for the top, one corner a session |
 | `make top-place`, `make top-final` | top, on the routed partition's views, to placement or to GDS, with the same slew repair after routing |
+| `make TRUNK_AHEAD=1 ...` | any of the targets with the clock trunk routed ahead of the signal route at both levels (runs/trunk_ahead_2.rst); not signed off yet |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's checks; `SIGNOFF_ARGS=--record` records both runs' figures into runs/signoff.csv. Each check that judges both levels has a target per level, so a failure at one level does not keep the other's from running (at e699eb1 the top's clock layer check, which followed the partition's in one recipe, did not run within `make signoff` and ran by hand) |
 | `make model` | the Murphi models of the ring handshake and the read-modify-write lanes (outside CI) |
 | `make checks` | the project's checks of targets that the sign-off command does not measure |
