@@ -66,7 +66,11 @@ set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # The enable reaches the ring domain's scan flops within one shift period. The
 # 1.25 ns bound between the clocks would leave it no room after its 4 ns delay.
+# The hold false path between the clocks covers the enable's core-clock delay,
+# so a minimum delay against ring_clk gives the ring domain's scan flops and the
+# ring_out_valid mask their hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core_outside -max 4000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 4000 $core_scan_out

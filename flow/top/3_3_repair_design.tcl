@@ -9,9 +9,9 @@ set_dont_use $kit_dont_use
 set_top_rc
 estimate_parasitics -placement
 
-# Both modes hold the scan enable constant, and neither the port buffers nor the
-# design repair touch a constant net, which would leave one net driving every scan
-# flop. The case analysis is lifted for this stage.
+# The functional constraints hold the scan enable low, and neither the port
+# buffers nor the design repair touch a constant net, which would leave one net
+# driving every scan flop. The case analysis is lifted for this stage.
 unset_case_analysis [get_ports scan_en]
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R

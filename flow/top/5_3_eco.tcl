@@ -22,8 +22,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_input.spef
 }
 
-set limit_ps 150.0
-set threshold_ps [expr {0.9 * $limit_ps}]
+set threshold_ps [expr {0.9 * $::grade(max_transition_data_ps)}]
 set db [ord::get_db]
 set swapped 0
 set swaps {}
@@ -79,9 +78,10 @@ report_check_types -max_slew -violators
 # of the gate's root buffer adds 7 to 14 ps at SS (trial on the routed top of run
 # wga_top-route-17). A step stands only while the gate's latest register
 # stays 1 ps before that latest pin, its registers' inputs keep 5 ps of hold at
-# FF, no clock pin of the subtree passes 90% of the slew limit, and the worst
-# setup slack stays above the lower of 5 ps and what it was.
+# FF, no clock pin of the subtree passes 90% of the grade's clock transition
+# limit, and the worst setup slack stays above the lower of 5 ps and what it was.
 set trim_window_ps 36.0
+set trim_slew_ps [expr {0.9 * $::grade(max_transition_clock_ps)}]
 set trim_hold_floor_ps 5.0
 set trim_setup_floor_ps 5.0
 set trim_slower {SL L L R}
@@ -166,6 +166,7 @@ proc subtree_slew {buffers registers} {
 set own_pins [own_clock_pins]
 lassign [arrival_range $own_pins] earliest latest
 puts [format "trim: top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+puts [format "trim: clock pin slew guard %.1f ps" $trim_slew_ps]
 set trimmed 0
 set settled {}
 set slew_swaps $swaps
@@ -202,7 +203,7 @@ foreach round {1 2 3 4 5 6 7 8} {
     set hold [register_input_hold $registers]
     set slew [subtree_slew [concat {*}$levels] $registers]
     set setup [setup_slack]
-    set fine [expr {$new_late <= $latest - 1.0 && $hold >= $trim_hold_floor_ps && $slew <= $threshold_ps
+    set fine [expr {$new_late <= $latest - 1.0 && $hold >= $trim_hold_floor_ps && $slew <= $trim_slew_ps
       && $setup >= min($setup_before, $trim_setup_floor_ps)}]
     puts [format "trim: %s %d buffers to %s: registers %.1f-%.1f ps to %.1f-%.1f ps, hold %.1f ps, slew %.1f ps, setup %.1f ps: %s" \
       [$gate getName] [expr {[llength $step] / 3}] [[lindex $step 2] getName] $group_early $group_late $new_early $new_late \

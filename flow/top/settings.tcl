@@ -143,11 +143,13 @@ proc report_clock_arrivals {path} {
 # every enable path missed setup under the functional budget; the functional SDC
 # now gives the enable the shift period's budget. The enable's minimum input delay
 # also counts 50 ps before the reference in both hold repairs, after the tree and
-# at global route, for the spread between the reference and the latest registers.
+# at global route, for the spread between the reference and the latest registers,
+# against the core clock and against ring_clk for the ring domain's scan flops.
 set scan_en_hold_margin 50
 proc free_scan_en_for_hold {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk] -min -$::scan_en_hold_margin -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival ring_clk] -min -$::scan_en_hold_margin -add_delay [get_ports scan_en]
 }
 proc hold_scan_en_again {} {
   set_case_analysis 0 [get_ports scan_en]

@@ -49,8 +49,9 @@ module wga_seq (
   logic    take_side;
   logic    chunk_side_q;
 
-  assign buffer_free[0] = buffer[0] == FREE;
-  assign buffer_free[1] = buffer[1] == FREE;
+  // a commit takes effect one edge after its pulse, so a side being committed is not free
+  assign buffer_free[0] = (buffer[0] == FREE) && !(commit_valid && !commit_side);
+  assign buffer_free[1] = (buffer[1] == FREE) && !(commit_valid && commit_side);
 
   // next-job word rule against every older job still being unloaded
   logic wait_head;

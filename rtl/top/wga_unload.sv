@@ -179,7 +179,7 @@ module wga_unload
   end
 
   assign space = !job_valid[1];
-  assign busy = job_valid[0];
+  assign busy = job_valid[0] || out_valid;
   assign head_valid = job_valid[0];
   assign head_tag = job_tag[0];
   assign head_last_quad = job_last[0];
