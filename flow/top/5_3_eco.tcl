@@ -225,9 +225,11 @@ puts [format "trim: %d buffer swaps; top's own clock pins %.1f to %.1f ps at SS,
 # Setup on the routed wires, without new routing
 # In the clean build a partition scan input, fed from the west edge across the
 # spine, missed setup at SS by 13 ps once routed (run wga_top-route-13). Every
-# combinational cell on the worst path to an endpoint with less than 5 ps of setup
-# takes the SLVT flavour of its cell, while its output keeps 20 ps of hold.
-set setup_margin_ps 5.0
+# combinational cell on the worst path to an endpoint with less than 15 ps of
+# setup takes the SLVT flavour of its cell, while its output keeps 20 ps of hold.
+# Sign-off read an input path 6.4 ps worse than this stage's extraction did
+# (-0.95 ps against +5.4 ps, run wga_top-signoff-17), so 5 ps was too little.
+set setup_margin_ps 15.0
 set hold_floor_ps 20.0
 set quickened 0
 # The paths are read into names before any other query, because a query that
