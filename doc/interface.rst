@@ -160,7 +160,7 @@ A *chunk buffer* is one activation side in the top (two 256x64 banks and the act
 
 Output channel ``k`` belongs to partition ``k / 4``. The partition receives bits ``[32*p+31:32*p]`` of kinds 3 and 4.
 
-A chunk buffer is *free*, *ready* or *owned*. It is free after reset. A burst may write a buffer only while it is free, and a header beat for a buffer that is not free is held at the port: ``load_ready`` goes low within two cycles of such a header being taken and stays low until the buffer is free. The end of a burst with ``COMMIT`` makes the buffer ready. The sequencer takes ready buffers in the order A, B, A, B, counted from reset across jobs, and the buffer is owned from then until the last pass of the chunk has read it, when it becomes free again. The host must therefore load chunks into alternating sides. ``load_ready`` is low while ``CTRL.LOAD_EN`` is 0.
+A chunk buffer is *free*, *ready* or *owned*. It is free after reset. A burst may write a buffer only while it is free. A header beat for a buffer that is not free waits at the head of the two-entry skid buffer, so at most one beat behind it is taken, and ``load_ready`` is low from the edge that takes that beat until the buffer is free. The end of a burst with ``COMMIT`` makes the buffer ready, and a header for the same side that follows the committing beat is held like any header for a buffer that is not free. The sequencer takes ready buffers in the order A, B, A, B, counted from reset across jobs, and the buffer is owned from then until the last pass of the chunk has read it, when it becomes free again. The host must therefore load chunks into alternating sides. ``load_ready`` is low while ``CTRL.LOAD_EN`` is 0.
 
 Jobs and chunks
 ---------------
@@ -173,7 +173,7 @@ where ``X`` is zero outside ``0 <= iy < IN_H`` and ``0 <= ix < IN_W``. The produ
 
 The output positions are split into chunks of ``CHUNK_ROWS`` output rows (the last chunk may have fewer), so chunk ``n`` holds ``NPOS = rows * OUT_W`` positions in raster order. Position ``i`` of the chunk is ``oy = n*CHUNK_ROWS + i / OUT_W``, ``ox = i % OUT_W``. The chunk's activation side holds the input rows ``n*CHUNK_ROWS*S - PT`` onwards, all columns and all ``C`` channels, channel fastest: the byte of input row ``n*CHUNK_ROWS*S - PT + j``, column ``ix`` and channel ``c`` is at side address ``(j*IN_W + ix)*C + c``. Rows outside the image are never read and need not be written. Position ``i`` of the chunk is at output-gradient address ``i``, and block ``b`` holds positions ``32*b`` to ``32*b + 31``.
 
-For each chunk the engine runs one pass per tap and row group, taps in order of ``t`` and row groups ``g`` (channels ``g*ROWS`` to ``g*ROWS + ROWS - 1``) within each tap. Pass ``p = t*G + g`` with ``G = ceil(C / ROWS)`` covers tile ``p``: the words ``BASE + (t*C + g*ROWS)*4`` to that plus ``4*V - 1``, where ``V = min(ROWS, C - g*ROWS)`` is the number of valid rows. Rows of a pass at or above ``V`` get zero activations and write nothing. In the first chunk of a job every word of the tile is written with the chunk's partial sum, and in later chunks the partial sum is added to the word.
+For each chunk the engine runs one pass per tap and row group, taps in order of ``t`` and row groups ``g`` (channels ``g*ROWS`` to ``g*ROWS + ROWS - 1``) within each tap. Pass ``p = t*G + g`` with ``G = ceil(C / ROWS)`` covers tile ``p``: the words ``BASE + (t*C + g*ROWS)*4`` to that plus ``4*V - 1``, where ``V = min(ROWS, C - g*ROWS)`` is the number of valid rows. Rows of a pass at or above ``V`` get zero activations and write nothing. In the first chunk of a job the first block of each pass writes its words and every later block adds its partial to them, and in later chunks every block adds. Blocks are added one at a time, chunk by chunk and in chunk position order within a chunk, by the binary32 addition of section Numbers.
 
 The activation scale of a pass is the side's scale of row group ``g``. The gradient scale of a block and output channel comes from the gradient scale registers of the chunk's buffer.
 
@@ -184,7 +184,7 @@ Numbers
 
 E4M3 is the OCP 8-bit format with bias 7, no infinities, and NaN at ``S.1111.111``. E5M2 has bias 15, infinities at ``S.11111.00`` and NaN at ``S.11111.xx`` with ``xx`` not zero. An E8M0 scale ``s`` is ``2^(s - 127)``, and ``0xFF`` is NaN. Subnormal inputs are used as they are.
 
-Each PE forms the exact product of its activation and gradient and adds it into a 56-bit two's complement accumulator with its least significant bit at ``2^-25``, which holds any sum of 32 products exactly. At the end of a block the exact sum is converted to FP32 as ``sum * 2^(sa - 127) * 2^(sg - 127)``, rounded to nearest even, with FP32 subnormals kept and overflow to infinity. A sum that is exactly zero converts to +0, and a non-zero sum that rounds to zero keeps its sign. The read-modify-write adds it to the stored word by IEEE 754 binary32 addition, round to nearest even, with subnormals kept.
+Each PE forms the exact product of its activation and gradient and adds it into a 56-bit two's complement accumulator with its least significant bit at ``2^-25``, which holds any sum of 32 products exactly. At the end of a block the exact sum is converted to FP32 as ``sum * 2^(sa - 127) * 2^(sg - 127)``, rounded to nearest even, with FP32 subnormals kept and overflow to infinity. A sum that is exactly zero converts to +0, and a non-zero sum that rounds to zero keeps its sign. A block that adds to its words does so by IEEE 754 binary32 addition, round to nearest even, with subnormals kept.
 
 Special values follow IEEE 754 from the products onwards:
 
@@ -222,12 +222,12 @@ The ring carries packets of 16-bit flits, one flit per ``ring_clk`` cycle, frame
    * - ``5 + PADS`` (tail)
      - ``[1:0]`` status: 0 not served, 1 accepted, 2 refused; other bits zero
 
-``PADS`` is 4, fixed by the specification from the worst-case round trip of the crossing (``RING_PADS`` in the RTL package). Each node forwards the header with the hop count decremented by one (modulo 32), and the node that receives hop count 0 is the addressed node. It fills the read data and the status. A node refuses a packet while its core is in reset, while it still has a request of an earlier packet open, or when the core refuses the access. The addressed node passes the request to its core at the header of a read and at flit 2 of a write. A packet that is shorter than ``6 + PADS`` flits, or whose valid falls early, is forwarded as it arrives and returns no status. It has no effect on the addressed node if it ends before that flit, and a write that ends later may have been applied, so the host sends it again as a lost packet. A ring node leaving reset neither forwards nor acts on flits until it has seen a cycle with ``ring_in_valid`` low. The first flit that a node can take as a header is therefore the one sampled at the second ``ring_clk`` edge after its synchronized ring reset falls, provided the flit sampled at the first edge is idle.
+``PADS`` is 4, fixed by the specification from the worst-case round trip of the crossing (``RING_PADS`` in the RTL package). Each node forwards the header with the hop count decremented by one (modulo 32), and the node that receives hop count 0 is the addressed node. It fills the read data and the status. A node refuses a packet while its core is in reset, while it still has a request of an earlier packet open, or when the core refuses the access. While the core is out of reset, a request is closed within five ring cycles of being raised, so a packet sent one idle cycle after a whole packet is never refused for it. The addressed node passes the request to its core at the header of a read and at flit 2 of a write. A packet that is shorter than ``6 + PADS`` flits, or whose valid falls early, is forwarded as it arrives and returns no status. It has no effect on the addressed node if it ends before that flit, and a write that ends later may have been applied, so the host sends it again as a lost packet. A read that ends early fills the read data flits that it reaches, as a whole packet does. A ring node leaving reset neither forwards nor acts on flits until it has seen a cycle with ``ring_in_valid`` low. The first flit that a node can take as a header is therefore the one sampled at the second ``ring_clk`` edge after its synchronized ring reset falls, provided the flit sampled at the first edge is idle.
 
 Configuration and status registers
 ----------------------------------
 
-Registers are 32 bits wide. Reserved bits read as zero and are ignored on write. A read of an address not listed returns zero and is accepted. A write to a read-only or unlisted address is refused.
+Registers are 32 bits wide. Reserved bits read as zero and are ignored on write. A read of ``START`` or of an address not listed returns zero and is accepted. A write to a read-only or unlisted address is refused.
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +293,8 @@ Registers are 32 bits wide. Reserved bits read as zero and are ignored on write.
      - 0
      - ``[7:0]`` job number
 
+``STATUS[2]`` is set from the start of a job's last chunk until the last gradient beat of that job has been taken at the port.
+
 A write of ``START`` with a job number equal to ``STATUS[15:8]`` is accepted and does nothing else. Otherwise it is refused while a job is pending, and is accepted while none is pending: the shape registers are copied into the pending job and the number becomes the last job number taken. The pending job runs as soon as the running job has issued its last pass. Shape registers can be rewritten at any time, since a job uses its copy. A core reset sets the last job number to 0, so a ``START`` with job number 0 does nothing until another number has been taken. The host numbers its jobs from 1.
 
 Partition ports
@@ -350,7 +352,7 @@ All partition ports sit on its spine edge and are registered inside the partitio
    * - ``bc_init``
      - in
      - 1
-     - the pass writes its words instead of adding to them
+     - the first block of the pass writes its words instead of adding to them
    * - ``bc_og_sel``
      - in
      - 1

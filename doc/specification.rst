@@ -28,7 +28,7 @@ Levels, clocks and modes
      - 10 ns in both modes, asynchronous to ``clk``
    * - Modes
      - ``func``, ``shift``
-     - ``func`` holds ``scan_en`` at 0 and ``shift`` at 1 by case analysis
+     - ``func`` holds ``scan_en`` at 0 by case analysis, and ``shift`` leaves it free
    * - Array size
      - ``ROWS``
      - PE rows per partition, 3 (planned 4, accepted 3 to 6)
@@ -78,7 +78,7 @@ Load port
 
 ``load_data`` goes straight into a two-entry skid buffer. ``load_ready`` is a register output, ANDed with ``CTRL.LOAD_EN`` and with the inverted synchronized core reset. The register is high while the buffer will have a free entry in the next cycle, so a beat taken at edge ``n`` reaches the head of an empty buffer in the cycle after edge ``n`` and the port sustains one beat per cycle.
 
-The head of the buffer is decoded as a header when no burst is open. A header of ``KIND`` 1 to 4 waits at the head while its chunk buffer is not free. The skid buffer then fills, and ``load_ready`` is low from the second edge after the header was taken at the latest. Headers of other kinds are taken at once and their data beats are dropped. A header with ``LENGTH`` 0 opens no burst, and if it has ``COMMIT`` and a kind from 1 to 4 it commits its buffer.
+The head of the buffer is decoded as a header when no burst is open. A header of ``KIND`` 1 to 4 waits at the head while its chunk buffer is not free, so at most one beat behind it is taken. ``load_ready`` is low from the edge that takes that beat until the buffer is free. Headers of other kinds are taken at once and their data beats are dropped. A header with ``LENGTH`` 0 opens no burst, and if it has ``COMMIT`` and a kind from 1 to 4 it commits its buffer.
 
 Data beats move from the head into the steering register, one per cycle, which drives every target directly.
 
@@ -103,7 +103,7 @@ Data beats move from the head into the steering register, one per cycle, which d
 
 The beat address ``a`` is ``START + i`` modulo 256. Scale beats with an address outside their range are dropped. Partition ``p`` receives bits ``[32*p+31:32*p]`` of the steering register on ``og_wr_data``, so one load beat carries the output gradients of all 16 channels at one position.
 
-The last data beat of a burst with ``COMMIT`` (or a committing zero-length header) raises a commit pulse at the edge at which it enters the steering register. The buffer is ready one edge later, at the edge at which the SRAM or scale line takes the last write, so every write of the burst has landed before the sequencer can take the buffer.
+The last data beat of a burst with ``COMMIT`` (or a committing zero-length header) raises a commit pulse at the edge at which it enters the steering register. The buffer is ready one edge later, at the edge at which the SRAM or scale line takes the last write, so every write of the burst has landed before the sequencer can take the buffer. ``wga_seq`` shows a side as free to the load port (``buffer_free``) while its state is free and no commit pulse (``commit_valid`` with ``commit_side``) names it. A side is therefore not free in the cycle of its commit pulse, before its state becomes ready, and a header for that side right behind the committing beat waits like any header for a buffer that is not free.
 
 Chunk buffers
 ~~~~~~~~~~~~~
@@ -275,7 +275,7 @@ Status and PERF counters
    * - ``job_running``
      - the planner is busy, a pass is waiting, the walk or its pipeline holds a position, or a partition reports ``part_busy``
    * - ``unload_busy``
-     - the unload job queue is not empty
+     - the unload job queue is not empty or a gradient beat waits in the output register
    * - ``perf_positions``
      - positions that left the broadcast register since reset, modulo ``2^32``
    * - ``perf_span``
@@ -574,7 +574,7 @@ Flits of the node's own packet are handled as follows, counted from the header a
      - status
      - status
 
-A request is open from the edge at which it is raised until the node sees the acknowledge low again. A packet that ends early, or is cut by a ring reset, gives no status. Its request, if one was raised, runs to its end and its answer is dropped.
+A request is open from the edge at which it is raised until the node sees the acknowledge low again. A packet that ends early, or is cut by a ring reset, gives no status, although a read that ends early still fills those of its read data flits that it reaches. Its request, if one was raised, runs to its end, and an answer that comes after its packet has ended is dropped.
 
 .. list-table:: Status at the tail
    :header-rows: 1
@@ -670,6 +670,8 @@ Times are taken from the ring edge at which the node raises ``cfg_req`` (edge 0)
 ``cfg_ack`` arrives about 3.3 ns before ring edge 1, after the 300 ps ring uncertainty, so the first stage of ``u_sync_ack`` never resolves late in this case. The worst case is a core reset at ring edge 1, which drops ``cfg_ack`` as the first stage samples it. The first stage of ``u_sync_core_reset`` then takes the indication at edge 2 at the latest, and the node has its outcome at edge 4.
 
 A read raises its request at flit 0 and fills flit ``3 + PADS``, which needs the outcome registered at edge ``2 + PADS`` or earlier, so ``PADS`` must be at least 2. A write raises its request at flit 2 and needs its outcome by edge ``4 + PADS``, which gives the same bound. ``RING_PADS`` is 4, which leaves two ring cycles (16 core cycles) for the core side to grow. A simulation of one node with a behavioural host took the answer at ring edge 3 at core phases from 0 to 1249 ps.
+
+Without a core reset the node drops ``cfg_req`` as it takes the answer at ring edge 3. The core sees the request low and drops ``cfg_ack`` 2.6 to 5.0 ns later, the first stage of ``u_sync_ack`` takes the low value at ring edge 4, and the node sees the acknowledge low at edge 5, which closes the request. A header sampled at ring edge 6 or later therefore finds no request open.
 
 Registers
 ~~~~~~~~~
