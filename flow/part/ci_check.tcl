@@ -21,51 +21,6 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   }]
 }
 
-# A register whose clock comes through a clock gate, possibly buffered.
-proc behind_clock_gate {inst} {
-  set clock_term [$inst findITerm CLK]
-  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} { return 0 }
-  foreach iterm [[$clock_term getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return 1 }
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      return [behind_clock_gate_input $driver]
-    }
-  }
-  return 0
-}
-proc behind_clock_gate_input {buffer} {
-  set input [$buffer findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
-  foreach iterm [[$input getNet] getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match ICG* $master]} { return 1 }
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      return [behind_clock_gate_input [$iterm getInst]]
-    }
-  }
-  return 0
-}
-
-# The register that drives a pin, through buffers and inverters, is behind a gate.
-proc launched_behind_clock_gate {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach driver_term [$net getITerms] {
-    if {![$driver_term isOutputSignal]} continue
-    set driver [$driver_term getInst]
-    set master [[$driver getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      return [launched_behind_clock_gate [$driver findITerm A]]
-    }
-    return [behind_clock_gate $driver]
-  }
-  return 0
-}
-
 # constraints of one mode
 set mode $::env(CHECK_MODE)
 set sdc_file flow/sdc/wga_part.$mode.sdc
@@ -74,35 +29,16 @@ read_sdc $sdc_file
 set setup_report [file join [file dirname $::env(CHECK_DB)] check_setup_$mode.txt]
 check_setup -verbose > $setup_report
 
-# In shift mode OpenSTA passes no edge through a clock gate whose SE is held at 1, so
-# the registers behind gates, and the paths they launch, show as unclocked there.
-# Those are let through, because sign-off times them, and so are the functional D
-# inputs of scan flops, which the high scan enable deselects. Every other item that
-# check_setup lists is a fault.
-set excused 0
+# Both modes leave nothing unclocked: the shift mode leaves the scan enable free, so
+# every clock gate passes its edge and every scan flop's D and SI inputs are timed.
 set channel [open $setup_report]
 while {[gets $channel line] >= 0} {
   if {[regexp {^Warning: (.*)} $line -> heading]} continue
   set item [string trim $line]
   if {$item eq ""} continue
-  set excuse 0
-  set pin [sta::find_pin $item]
-  if {$mode eq "shift" && $pin ne "NULL"} {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set deselected [expr {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"}]
-    set excuse [expr {$deselected || [behind_clock_gate $inst] || [launched_behind_clock_gate $iterm]}]
-  }
-  if {$excuse} {
-    incr excused
-    continue
-  }
   fail "check_setup in mode $mode: $heading $item"
 }
 close $channel
-if {$excused} {
-  puts "ci_check: $excused pins behind clock gates or deselected by scan_en left untimed in mode $mode"
-}
 
 # legal macros
 set block [ord::get_db_block]
