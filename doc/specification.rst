@@ -1306,10 +1306,10 @@ Two reset monitors run in every test. ``load_ready`` and ``grad_valid`` must be 
      - 5%
      -
    * - ``forwarding``
-     - ``forwarding``
+     - ``forwarding`` twice
      - none
      - never
-     - chunks must follow each other closely, so the streams are not slowed
+     - chunks must follow each other closely, so the streams are not slowed. See Held header
    * - ``valid_rows``
      - ``valid_rows``
      - 10%
@@ -1360,7 +1360,12 @@ Core reset run
 #. Without traffic, a ``START`` with a new job number meets a core reset of 1 and of 4 cycles at each of the 48 core cycles after the edge that samples its flit 2, and one of 40 cycles at every fourth of them. Each must return accepted or refused. Afterwards, the job number in ``STATUS`` must be 0, or that ``START``'s own number when it was accepted.
 #. Ten times, a reset of 4 cycles is followed after 0 to 9 ring cycles by a write of ``CHANNELS``. A second reset, of 16 cycles, begins 2 or 10 core cycles after the write's request is raised. The write must return a status, and a following write must be accepted and read back.
 #. ``ring_clk`` is slowed to 80 ns, so that the core reset of a one-cycle pulse (about 17 cycles inside the core) can begin and end between two ring edges. In rounds ``i`` from 0 to 7, ``rst_n`` is low for one cycle from falling ``clk`` edge ``1 + 8*i`` after a ring edge, and a packet is sent whose header is sampled at the next ring edge. The core's reset indication is held until the ring side has echoed it, so the ring side sees every core reset, and that packet must be refused. It is a read of ``STATUS`` in even rounds and a write of ``CHANNELS`` in odd rounds. ``STATUS``, retried while refused, must then read 0, and ``CHANNELS`` its reset value. A ``START`` then meets a one-cycle core reset at cycles 0, 2, 4, 6 and every 16th cycle from 8 to 200 after the edge that samples its flit 2, which covers its whole handshake at this ring period, with the checks of step 4. ``ring_clk`` then returns to 10 ns.
-#. The ``collisions`` case runs again until 400 load beats and one gradient beat have been taken, and ``rst_n`` is held low for 40 cycles. At the first falling ``ring_clk`` edge after the reset has been seen, the first write of the ``smoke`` case is sent and must be refused. The ``smoke`` case then runs in full, starting with that write again. Its first load beat is offered in the cycle after ``load_ready`` rises.
+#. The ``collisions`` case runs again until 400 load beats and one gradient beat have been taken, and ``rst_n`` is held low for 40 cycles. At the first falling ``ring_clk`` edge after the reset has been seen, the first write of the ``smoke`` case is sent and must be refused. The ``smoke`` case then runs in full, starting with that write again. Its first load beat is offered in the cycle after ``load_ready`` rises. ``grad_ready`` is held low once all but the last of its gradient beats have been taken. With that beat offered, ``STATUS`` must show an unload in progress and the job number, and once the beat has been taken it must show none.
+
+Held header
+^^^^^^^^^^^
+
+The ``forwarding`` case runs twice before its ``START``, the second time with every chunk committed by a header without data beats. Each time the bursts of chunk 1 (side B) are offered ahead of those of chunk 0 (side A), so the first header of chunk 2, for side A, is taken in the cycle after the beat that commits side A. That header must be held: ``load_ready`` must be low from the second cycle after it was taken until the job's ``START``, and every gradient beat must match the model.
 
 Ring reset run
 ^^^^^^^^^^^^^^
@@ -1452,7 +1457,7 @@ Every run was compiled with Verilator 5.046 (``--binary --timing --assert --x-in
      - 5,729
    * - ``forwarding``
      - pass
-     - 4,520
+     - 8,968
    * - ``valid_rows``
      - pass
      - 6,976
@@ -1467,7 +1472,7 @@ Every run was compiled with Verilator 5.046 (``--binary --timing --assert --x-in
      - 6,640
    * - ``core_reset``
      - pass
-     - 84,569
+     - 84,769
    * - ``ring_reset``
      - pass
      - 17,033

@@ -242,8 +242,11 @@ module wga_top_tb;
   bit load_move = 1'b0;
   bit load_ready_before = 1'b0;
   int hold_index = -1;
+  bit hold_taken = 1'b0;
   bit hold_active = 1'b0;
+  bit hold_follows = 1'b0;
   longint hold_cycle = 0;
+  longint move_cycle = 0;
   int load_gap_percent = 0;
 
   initial begin
@@ -253,9 +256,12 @@ module wga_top_tb;
       @(negedge clk);
       if (load_move) begin
         if (load_taken == hold_index) begin
+          hold_taken = 1'b1;
           hold_active = 1'b1;
+          hold_follows = cycle == move_cycle + 1;
           hold_cycle = cycle;
         end
+        move_cycle = cycle;
         load_taken++;
         load_valid = 1'b0;
       end
@@ -280,6 +286,7 @@ module wga_top_tb;
       end
       if (hold_active && cycle >= hold_cycle + 2 && load_ready) begin
         fail("load_ready high while a header waits for a buffer that is not free");
+        hold_active = 1'b0;
       end
       if (!load_enable_sent && load_ready && !core_quiet && rst_n && cycle > 4) begin
         fail("load_ready high with CTRL.LOAD_EN not set");
@@ -290,6 +297,7 @@ module wga_top_tb;
   // gradient port
   bit grad_check = 1'b0;
   bit grad_hold_low = 1'b0;
+  int grad_take_limit = -1;
   int grad_stall_percent = 0;
   bit grad_offered = 1'b0;
   logic [127:0] grad_offered_data = '0;
@@ -298,7 +306,8 @@ module wga_top_tb;
     grad_ready = 1'b0;
     forever begin
       @(negedge clk);
-      grad_ready = grad_check && !grad_hold_low && $urandom_range(99) >= grad_stall_percent;
+      grad_ready = grad_check && !grad_hold_low && (grad_take_limit < 0 || grad_seen < grad_take_limit) &&
+                   $urandom_range(99) >= grad_stall_percent;
 
       #(period_ns * 0.3);
       if (core_quiet && grad_valid) begin
@@ -971,6 +980,7 @@ module wga_top_tb;
     @(core_reset_seen);
     read_case("smoke");
     load_wait_ready = 1'b1;
+    grad_take_limit = expected_beats.size() - 1;
     start_streams(0, 0);
     if (ring_commands.size() == 0 || ring_commands[0].kind != "W") begin
       fail("the smoke case does not open with a write");
@@ -980,8 +990,31 @@ module wga_top_tb;
       fail($sformatf("write during a core reset returned status %0d, expected refused", status));
     end
     run_ring_commands();
+    check_last_beat_status();
     wait_streams();
     finish_case();
+  endtask
+
+  // last gradient beat held at the port
+  task automatic check_last_beat_status();
+    logic [31:0] status;
+
+    wait (grad_seen == grad_take_limit);
+    do begin
+      @(negedge clk);
+    end while (!grad_valid);
+    ring_read(STATUS, status);
+    if (status[2] !== 1'b1 || status[15:8] !== last_job) begin
+      fail($sformatf("STATUS reads %h while the last gradient beat of job %h waits, expected the unload in progress",
+                     status, last_job));
+    end
+
+    grad_take_limit = -1;
+    wait (grad_seen == expected_beats.size());
+    ring_read(STATUS, status);
+    if (status[2] !== 1'b0) begin
+      fail($sformatf("STATUS reads %h after the last gradient beat was taken, expected no unload", status));
+    end
   endtask
 
   // packet cut by a ring reset
@@ -1138,14 +1171,12 @@ module wga_top_tb;
     end
   endtask
 
-  // the copy opens with an empty burst of an undefined kind, and every chunk
-  // of it is committed by a header without data beats
-  task automatic append_copy(input logic [127:0] beats[$], input logic [127:0] expected[$]);
+  // every chunk committed by a header without data beats
+  task automatic append_split_commits(input logic [127:0] beats[$]);
     logic [127:0] header;
     int index;
     int length;
 
-    load_beats.push_back(128'h0);
     index = 0;
     while (index < beats.size()) begin
       header = beats[index];
@@ -1159,12 +1190,114 @@ module wga_top_tb;
       end
       index += 1 + length;
     end
+  endtask
+
+  // the copy opens with an empty burst of an undefined kind, and every chunk
+  // of it is committed by a header without data beats
+  task automatic append_copy(input logic [127:0] beats[$], input logic [127:0] expected[$]);
+    load_beats.push_back(128'h0);
+    append_split_commits(beats);
     foreach (expected[i]) begin
       expected_beats.push_back(expected[i]);
     end
     if (figures.exists("positions")) begin
       positions += figures["positions"];
     end
+  endtask
+
+  // chunk 1 into side B ahead of chunk 0 into side A, so that the first
+  // header of chunk 2 follows the commit of side A in the next beat
+  task automatic swap_first_chunks(output int behind);
+    logic [127:0] header;
+    logic [127:0] swapped[$];
+    int ends[3];
+    int index;
+    int chunk;
+
+    behind = -1;
+    ends[0] = 0;
+    index = 0;
+    chunk = 0;
+    while (chunk < 2 && index < load_beats.size()) begin
+      header = load_beats[index];
+      index += 1 + int'(header[40:32]);
+      if (header[3:0] inside {[1:4]} && header[5]) begin
+        if (header[4] != chunk[0]) begin
+          fail($sformatf("chunk %0d of the stream is committed to side %0d", chunk, header[4]));
+        end
+        chunk++;
+        ends[chunk] = index;
+      end
+    end
+    if (chunk < 2 || ends[2] >= load_beats.size()) begin
+      fail("the stream has no third chunk");
+      return;
+    end
+
+    for (int i = ends[1]; i < ends[2]; i++) begin
+      swapped.push_back(load_beats[i]);
+    end
+    for (int i = 0; i < ends[1]; i++) begin
+      swapped.push_back(load_beats[i]);
+    end
+    for (int i = 0; i < ends[2]; i++) begin
+      load_beats[i] = swapped[i];
+    end
+    behind = ends[2];
+  endtask
+
+  task automatic watch_header(input int index);
+    hold_index = index;
+    hold_taken = 1'b0;
+    hold_active = 1'b0;
+    hold_follows = 1'b0;
+  endtask
+
+  // the header must have waited from two cycles after it was taken until the
+  // job starts, since side A cannot be free before its chunk has run
+  task automatic run_held_commands();
+    ring_done = 1'b0;
+    foreach (ring_commands[i]) begin
+      if (hold_index >= 0 && ring_commands[i].kind == "W" && ring_commands[i].address == START) begin
+        if (!hold_taken) begin
+          fail("the header behind the commit of side A was not taken before the job started");
+        end else if (!hold_follows) begin
+          fail("the header behind the commit of side A was not taken in the cycle after it");
+        end
+        watch_header(-1);
+      end
+      run_command(ring_commands[i]);
+    end
+    ring_done = 1'b1;
+  endtask
+
+  task automatic test_forwarding();
+    logic [127:0] beats[$];
+    int chunks;
+    int behind;
+
+    // commit by the last data beat
+    read_case("forwarding");
+    chunks = count_chunks();
+    swap_first_chunks(behind);
+    watch_header(behind);
+    start_streams(0, 0);
+    run_held_commands();
+    wait_streams();
+    finish_case();
+
+    // commit by a header without data beats
+    read_case("forwarding");
+    beats = load_beats;
+    load_beats.delete();
+    append_split_commits(beats);
+    set_sides(chunks);
+    swap_first_chunks(behind);
+    watch_header(behind);
+    start_streams(0, 0);
+    run_held_commands();
+    wait_streams();
+    finish_case();
   endtask
 
   task automatic test_registers();
@@ -1238,7 +1371,7 @@ module wga_top_tb;
         run_command(ring_commands[i]);
       end
     end
-    wait (hold_active);
+    wait (hold_taken);
     repeat (400) @(posedge clk);
     hold_active = 1'b0;
     hold_index = -1;
@@ -1262,7 +1395,7 @@ module wga_top_tb;
       "workload": test_workload();
       "short_blocks": run_case("short_blocks", 10, 10, 1'b1);
       "collisions": run_case("collisions", 0, 5, 1'b1);
-      "forwarding": run_case("forwarding", 0, 0);
+      "forwarding": test_forwarding();
       "valid_rows": run_case("valid_rows", 10, 10, 1'b1);
       "specials": run_case("specials", 0, 0, 1'b1);
       "padding_stride": run_case("padding_stride", 15, 15, 1'b1);
