@@ -99,6 +99,7 @@ module wga_unload
   logic [10:0] written_next [2];
   logic        all_next [2];
   logic        job_done;
+  logic        out_valid;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
@@ -329,7 +330,6 @@ module wga_unload
   // quads leave partition-minor, edge words outside the job are zero
   logic [7:0]   out_quad;
   logic [1:0]   out_part;
-  logic         out_valid;
   logic         send;
   logic [3:0]   keep;
   logic [127:0] out_word;
