@@ -156,6 +156,7 @@ dict for {root nets} $trees {
     if {[llength $registers] < 3} continue
     foreach iterm $registers {
       set others [lsearch -all -inline -not -exact $registers $iterm]
+      if {![llength $others]} continue
       lassign [centre_of $others] centre_x centre_y
       lassign [pin_centre $iterm] x y
       set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
