@@ -258,7 +258,7 @@ The grade script (``flow/grade.tcl``) reads the installed kit and writes the der
 
 The SRAM macros have no fast view, so their 50 ps hold requirement is taken with the late macro derate, 1.144 x 50 ps = 57.2 ps. This adds 7.2 ps of hold margin at the inputs of a typical-only macro, set as hold uncertainty on the macro clock pins (``clk``, ``rclk`` and ``wclk``) in both modes at both levels.
 
-The crossings between ``clk`` and ``ring_clk`` are bounded to one core period and have no hold check. Each reset input is bounded to one period of its domain from the port and has no hold check, so the chip need not time its resets to either clock.
+The crossings between ``clk`` and ``ring_clk`` are bounded to one core period and have no hold check. ``scan_en`` is the exception in ``shift``, where its hold into the ring domain's scan flops and the ``ring_out_valid`` mask is checked against ``ring_clk``. Each reset input is bounded to one period of its domain from the port and has no hold check, so the chip need not time its resets to either clock.
 
 The port budgets below are met by the chip wiring. They are measured from the mean clock arrival at the top's registers of the port's clock (table above), and the port registers of ``clk`` lie within 25.1 ps of that mean at SS and 25.7 ps at FF (run ``wga_top-signoff-12``). Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
 

@@ -123,3 +123,11 @@ wga_part-signoff-13,wga_part,signoff --record (failed: routing; one end-of-line 
 wga_top-trunk-12,wga_top,6_2_final with the trunk routed ahead and held fixed (clock_layers PASS: 147.29 um below M6; no fault),5.4,0.0,2.1,0,0,,30927,9019bb8 (as wga_part-trunk-15),2026-12-22,runs/trunk_ahead_2.rst
 wga_top-signoff-17,wga_top,signoff --record (failed: slack by 0.95 ps at SS; levels),-0.9,0.0,2.1,0,0,4419,30928,9019bb8 (as wga_part-trunk-15),2026-12-22,runs/trunk_ahead_2.rst
 wga_part-trunk-16,wga_part,6_1_final with the trunk routed ahead and the gap fill (clock_layers PASS: 57.81 um; no gap; sign-off routing check alone PASS),194.2,0.0,1.8,0,0,7739,46196,14a0ccf gap fill before the TRUNK_AHEAD switch (as wga_part-trunk-15 up to 5_1),2026-12-22,runs/trunk_ahead_2.rst
+wga_part-route-13,wga_part,6_1_final,192.8,0.0,0.2,0,0,7739,46196,e56a6f9 (build 5; partition stages at 40ebd4d to 2c59736 with the same inputs),2026-12-23,runs/signoff_clean_5.rst
+wga_part-signoff-14,wga_part,signoff --record,203.1,0.0,0.2,0,0,5847,46200,e56a6f9 (build 5),2026-12-23,runs/signoff_clean_5.rst
+wga_top-route-22,wga_top,6_2_final,18.9,0.0,7.5,0,0,,31082,e56a6f9 (build 5),2026-12-23,runs/signoff_clean_5.rst
+wga_top-signoff-18,wga_top,signoff --record,21.1,0.0,7.5,0,0,4432,31083,e56a6f9 (build 5),2026-12-23,runs/signoff_clean_5.rst
+wga_part-trunk-17,wga_part,6_1_final with TRUNK_AHEAD=1 (clock_layers PASS: 57.81 um below M5; no fault),194.2,0.0,1.8,0,0,7739,46196,e56a6f9 (folder of build 5 up to 5_1),2026-12-23,runs/trunk_ahead_3.rst
+wga_part-signoff-15,wga_part,signoff with TRUNK_AHEAD=1 (SIGNOFF PASS),202.1,0.0,1.7,0,0,,46200,e56a6f9 (as wga_part-trunk-17),2026-12-23,runs/trunk_ahead_3.rst
+wga_top-trunk-13,wga_top,6_2_final with TRUNK_AHEAD=1 (clock_layers PASS: 141.22 um below M6; own spread 64.5 ps),11.7,,-15.3,0,0,,30683,e56a6f9 (as wga_part-trunk-17),2026-12-23,runs/trunk_ahead_3.rst
+wga_top-signoff-19,wga_top,signoff with TRUNK_AHEAD=1 (failed: slack; hold -3.95 ps at FF),,,-4.0,0,0,,,e56a6f9 (as wga_part-trunk-17),2026-12-23,runs/trunk_ahead_3.rst

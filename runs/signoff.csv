@@ -15,16 +15,16 @@ wga_part,timed_endpoints,24257
 wga_part,wire_length_um,233966
 wga_top,bench_cycles,14457
 wga_top,bench_positions_per_cycle,1
-wga_top,cell_area_um2,4407.58
+wga_top,cell_area_um2,4431.58
 wga_top,core_area_um2,81562.1
 wga_top,die_area_um2,81899.8
-wga_top,excepted_endpoints,622
+wga_top,excepted_endpoints,11328
 wga_top,exceptions,18
-wga_top,hold_slack_ns,0.0074
+wga_top,hold_slack_ns,0.007497
 wga_top,max_delays_ns,11.25
 wga_top,period_ns,1.25
-wga_top,power_mw,231.195
-wga_top,setup_slack_ns,0.018519
-wga_top,synth_cells,23003
+wga_top,power_mw,231.157
+wga_top,setup_slack_ns,0.021147
+wga_top,synth_cells,22979
 wga_top,timed_endpoints,28972
-wga_top,wire_length_um,233050
+wga_top,wire_length_um,236279

@@ -4,9 +4,16 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. One uninterrupted `make signoff` in a fresh clone of commit 5648b82, from an empty build folder (the fourth clean build, runs/signoff_clean_4.rst), gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-12`) and the top with 28 (run `wga_top-signoff-16`), die-area goals included, both recorded into runs/signoff.csv by that run. It reproduced the third clean build (commit e699eb1, runs/signoff_clean_3.rst) byte for byte: the same final DEF at both levels and the same recorded figures; `signoff run --release` passed on that third build (runs `wga_part-release-2` and `wga_top-release-2`). Every project check passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed. Since that build the flow can route the clock trunk ahead of the signal route (`make TRUNK_AHEAD=1`, runs/trunk_ahead_2.rst): with it the clock trunk layer check passes at both levels, but the one build made with it did not pass sign-off (the partition's routing check, on one end-of-line gap in trunk wire that the flow now fills; the top's setup by 0.95 ps at SS) nor flat timing at SS (setup -13.2 ps, the top's own spread 42.0 ps against 40), so the default flow is still the signed-off route of the fourth clean build.
+The design is **not signed off**. The build of commit e56a6f9 from an empty folder (the fifth build, runs/signoff_clean_5.rst), with the top's repairs of runs/top_repairs_1.rst, gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-14`) and the top with 28 (run `wga_top-signoff-18`), die-area goals included, both recorded into runs/signoff.csv; `signoff run --release` was not run on it. The partition came out as in the fourth clean build (commit 5648b82, runs/signoff_clean_4.rst): the same flow figures and the same recorded sign-off figures. Every project check passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed. The flow can also route the clock trunk ahead of the signal route (`make TRUNK_AHEAD=1`, runs/trunk_ahead_2.rst): with it the clock trunk layer check passes at both levels, but no build made with it has passed sign-off at both levels (runs/trunk_ahead_3.rst: the partition signed off, the top missed hold by 3.95 ps at FF), so the default flow is still the route that the fifth build signed off.
 
 ## Closed and open
+
+Closed in the fifth build (runs/top_repairs_1.rst, runs/signoff_clean_5.rst):
+
+- a load header taken right behind the beat that commits the same chunk buffer is held until the buffer is free, since a side whose commit is in flight is not free; before, its burst overwrote the chunk just committed (`forwarding` run);
+- `STATUS[2]` stays set while the last gradient beat of a job waits at the port (`core_reset` run);
+- the shift mode times the scan enable's hold into the ring domain's scan flops and the `ring_out_valid` mask against `ring_clk`, which the hold false path between the clocks had removed: +251.1 ps at FF and +476.5 ps at SS over 110 endpoints (flow/scripts/report_enable_hold.tcl on the sign-off files of `wga_top-signoff-18`), and the flow's enable hold repair counts its 50 ps margin on that side too;
+- the top's ECO trim guards clock slew at 90% of the grade's clock limit (54 ps), not of the data limit.
 
 Closed in the third clean build (runs/signoff_clean_3.rst, causes in runs/wga_top_route_7.rst):
 
@@ -23,15 +30,15 @@ Closed in release 1.0's build:
 
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults (all four clean builds, run `wga_part-route-12` in the fourth), top 516.61 um below M6 in 74 faults (the third and fourth, run `wga_top-route-21`). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). A sixth attempt put that route into the flow, behind `make TRUNK_AHEAD=1` (stages `5_2_trunk_stacks` and `5_2_trunk_upper`, flow/scripts/trunk_ahead.tcl, runs/trunk_ahead_2.rst), with the trunk held fixed through the signal route by encoding its wire with fixed paths, patches included (read from the wire's raw words; `make check-trunk-selftest` in `make test` checks the re-encoding and fails on two bad copies). Both levels then routed with no violation and the signal route left every trunk net as it was; the clock trunk layer check passed on the final databases: partition 57.81 um of pin access below M5 (run `wga_part-trunk-15`), top 147.29 um below M6 (run `wga_top-trunk-12`), no fault at either level. Sign-off of that build failed: at the partition, the routing check found one end-of-line keep-out gap of 0.042 um between two pieces of one trunk net on M5, where the stack's and the upper part's via enclosures stop short of each other (run `wga_part-signoff-13`); the upper step now fills such gaps, and the partition routed again with the fill has none left, routes with no violation and keeps 57.81 um in the clock layer check (run `wga_part-trunk-16`, where sign-off's routing check, run alone, passed); at the top, setup missed by 0.95 ps at SS on one endpoint, from the input `load_valid` to `u_load/entry[0][59]` (run `wga_top-signoff-17`; the flow's own figure was +5.4 ps), and `levels` failed on the partition's result. Flat timing at SS failed too (setup -13.2 ps, TNS -38.7 ps, the top's own spread 42.0 ps against 40), and the top's scan shift check timed out at 1800 s under load and was not run again. Until one `make TRUNK_AHEAD=1 signoff` from a clean checkout passes, the default stays the route of the fourth clean build.
+- clock trunk layers: partition 239.51 um below M5 in 19 faults (all five builds, run `wga_part-route-13` in the fifth), top 476.82 um below M6 in 57 faults (the fifth, run `wga_top-route-22`; 516.61 um in 74 faults in the third and fourth). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). A sixth attempt put that route into the flow, behind `make TRUNK_AHEAD=1` (stages `5_2_trunk_stacks` and `5_2_trunk_upper`, flow/scripts/trunk_ahead.tcl, runs/trunk_ahead_2.rst), with the trunk held fixed through the signal route by encoding its wire with fixed paths, patches included (read from the wire's raw words; `make check-trunk-selftest` in `make test` checks the re-encoding and fails on two bad copies). Both levels then routed with no violation and the signal route left every trunk net as it was; the clock trunk layer check passed on the final databases: partition 57.81 um of pin access below M5 (run `wga_part-trunk-15`), top 147.29 um below M6 (run `wga_top-trunk-12`), no fault at either level. Sign-off of that build failed: at the partition, the routing check found one end-of-line keep-out gap of 0.042 um between two pieces of one trunk net on M5, where the stack's and the upper part's via enclosures stop short of each other (run `wga_part-signoff-13`); the upper step now fills such gaps, and the partition routed again with the fill has none left, routes with no violation and keeps 57.81 um in the clock layer check (run `wga_part-trunk-16`, where sign-off's routing check, run alone, passed); at the top, setup missed by 0.95 ps at SS on one endpoint, from the input `load_valid` to `u_load/entry[0][59]` (run `wga_top-signoff-17`; the flow's own figure was +5.4 ps), and `levels` failed on the partition's result. Flat timing at SS failed too (setup -13.2 ps, TNS -38.7 ps, the top's own spread 42.0 ps against 40), and the top's scan shift check timed out at 1800 s under load and was not run again. A second build with that route and the repaired top (runs/trunk_ahead_3.rst) passed the partition's whole sign-off (run `wga_part-signoff-15`, 57.81 um) and the check at the top (141.22 um below M6, no fault), but the top's own clock pins spread over 64.5 ps at SS, which the trim step did not narrow, and its sign-off missed hold by 3.95 ps at FF on 7 endpoints from `load_valid` to `u_load/ready_q`, clocked 45 ps after the port's reference register (run `wga_top-signoff-19`). Until one `make TRUNK_AHEAD=1 signoff` passes, the default stays the route that the fifth build signed off.
 
-Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; the top's own spread is 35.6 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
+Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; flat setup at SS is +6.5 ps; the top's own spread is 37.0 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
 
 Known weakness of the tools, worked round: in the top's ECO stage, after flavour swaps, `worst_slack` and `report_worst_slack` read -1015.6 ps where every path group's worst path read +24.2 ps (runs/wga_top_route_7.rst); the stage reads worst slacks from the paths.
 
 ## RTL freeze and outlines
 
-The RTL is frozen at commit d9a0b3c: no file under rtl/ has changed since. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit d9a0b3c. Since then only two top modules changed, each for a test that failed on the frozen RTL (runs/top_repairs_1.rst): `wga_seq` (a side whose commit is in flight is not free, commit 3f746e5) and `wga_unload` (`unload_busy` covers a beat in the output register, commits 3f746e5 and 2c59736). The partition's RTL has not changed. Later RTL changes need a reason from a report, a review or a failing test. No earlier ECO script or metal patch lies outside the flow: the trials in flow/trials are not ECOs, and each names the commit it ran at in its record.
 
 | Level | Die (um) | Core (um) | Run |
 |---|---|---|---|
@@ -40,30 +47,30 @@ The RTL is frozen at commit d9a0b3c: no file under rtl/ has changed since. Later
 
 ## Targets and results
 
-All figures come from the fourth clean build (`make signoff` at commit 5648b82, runs/signoff_clean_4.rst), whose layouts and recorded figures equal the third's (commit e699eb1, runs/signoff_clean_3.rst), and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
+All figures come from the fifth build (commit e56a6f9 from an empty folder, runs/signoff_clean_5.rst), whose partition and its recorded figures equal the third and fourth clean builds', and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed, figures recorded (`--record`) | `wga_part-signoff-12` |
-| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them), figures recorded (`--record`) | `wga_top-signoff-16` |
+| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed, figures recorded (`--record`) | `wga_part-signoff-14` |
+| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them), figures recorded (`--record`) | `wga_top-signoff-18` |
 | Die area goals | partition at most 15,470 um2, top at most 81,900 um2 | 15,467 and 81,900 um2 | as above |
-| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-12` |
-| Core clock, top | as above, partitions by their Liberty views | setup +18.5 ps (SS), hold +7.4 ps (FF, both modes) and +20.7 ps (SS); shift hold +17.4 ps (TT); shift setup +630.5 ps; TNS 0 | `wga_top-signoff-16` |
-| Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup +10.4 ps, hold +20.7 ps; FF: setup +203.1 ps, hold +1.3 ps; TNS 0; pass | `flat_timing` on the sign-off files |
+| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-14` |
+| Core clock, top | as above, partitions by their Liberty views | setup +21.1 ps (SS), hold +7.5 ps (FF, both modes) and +20.2 ps (SS); shift hold +13.3 ps (TT), and +251.1 ps (FF) and +476.5 ps (SS) from `scan_en` into the ring domain; shift setup +705.2 ps; TNS 0 | `wga_top-signoff-18`; flow/scripts/report_enable_hold.tcl on its files |
+| Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup +6.5 ps, hold +20.2 ps; FF: setup +187.2 ps, hold +1.3 ps; TNS 0; pass | `flat_timing` on the sign-off files |
 | Throughput | at least 1.0 position per cycle per partition | 1.0 (`bench_positions_per_cycle`) | sign-off bench, `test=workload` |
-| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-12` |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 23,003 at synthesis (21,295 without buffers and ties), 30,808 placed | `wga_top-signoff-16` |
+| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-14` |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 22,979 at synthesis, 31,083 placed | `wga_top-signoff-18` |
 | SLVT share | at most 35% per level | partition 23.9%, top 13.1% | `slvt_share` on the final databases |
 | Partition utilization | 54% (52 to 56) | 53.8% | `utilization` on the final partition |
 | Channels between partitions | at most 12 um | 10.422 um | `channels` on the final top |
-| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 384.7 ps latest at SS over 23,436 clock pins | `wga_part-signoff-12`, `flat_timing` |
-| Skew | 100 ps flat, 40 ps per level | flat 45.9 ps; inside each partition 35.4 ps and over the top's own clock pins 35.6 ps (`flat_timing`); the sign-off command's figure 32.3 ps in the partition and 36.0 ps at the top | as named |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 516.61 um below M6 (74 faults): missed, listed. With `TRUNK_AHEAD=1` (not signed off, runs/trunk_ahead_2.rst): partition 57.81 um, top 147.29 um, no fault | `clock_layers` on the final databases; `wga_part-trunk-15`, `wga_top-trunk-12` |
+| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 394.9 ps latest at SS over 23,436 clock pins | `wga_part-signoff-12` (same layout), `flat_timing` |
+| Skew | 100 ps flat, 40 ps per level | flat 50.7 ps; at most 37.0 ps inside one level, the top's own clock pins (`flat_timing`; 37.0 ps in the ECO stage's trim log); the sign-off command's figure 32.3 ps in the partition (`wga_part-signoff-12`, same layout) | as named |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 476.82 um below M6 (57 faults): missed, listed. With `TRUNK_AHEAD=1` (runs/trunk_ahead_3.rst): partition 57.81 um, signed off; top 141.22 um, no fault, not signed off (hold -3.95 ps at FF) | `clock_layers` on the final databases; `wga_part-signoff-15`, `wga_top-trunk-13`, `wga_top-signoff-19` |
 | Hold margin at typical-only macros | 7.2 ps beyond the clock's 10 ps at every macro clock pin | met: the SDCs of both modes carry it and every hold figure above includes it | as named |
-| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-12`, `wga_top-signoff-16` |
+| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-14`, `wga_top-signoff-18` |
 | Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass | `scan_shift` on the sign-off netlists |
 | Four-state reset | no control output unknown after reset | pass, 15 control outputs known from cycle 32 to 2,064 | `four_state` |
-| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives); top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-12`, `wga_top-signoff-16` |
+| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives); top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-14`, `wga_top-signoff-18` |
 
 Runs are listed in runs/runs.csv, each with its record in runs/; runs/signoff.csv holds the figures that the sign-off command recorded from this build.
 
@@ -80,7 +87,7 @@ The hand-off is built by `make handoff` from a build into build/handoff, and the
 | Partition | [runs/wga_part_placed.png](runs/wga_part_placed.png) | [runs/wga_part_routed.png](runs/wga_part_routed.png) |
 | Top | [runs/wga_top_placed.png](runs/wga_top_placed.png) | [runs/wga_top_routed.png](runs/wga_top_routed.png) |
 
-The placed pictures are drawn by flow/scripts/layout_picture.py from the placed databases of the first placement runs (`klayout -zz -r flow/scripts/layout_picture.py -rd layout=DEF -rd lefs=LEFS -rd out=PNG`), the routed ones by flow/part/6_3_picture.py from the final GDS of the third clean build (`make part-picture top-picture`).
+The placed pictures are drawn by flow/scripts/layout_picture.py from the placed databases of the first placement runs (`klayout -zz -r flow/scripts/layout_picture.py -rd layout=DEF -rd lefs=LEFS -rd out=PNG`), the routed ones by flow/part/6_3_picture.py from the final GDS, the partition's of the third clean build and the top's of the fifth build (`make part-picture top-picture`).
 
 ## Using the repository
 
