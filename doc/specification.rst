@@ -749,7 +749,7 @@ The partition routes on M1 to M6 with its supply pins on M6. The top routes sign
 Clock trees
 ~~~~~~~~~~~
 
-In the partition the tree builder makes the register tree from SLVT buffers, with clusters of at most 12 sinks within 30 um. The SRAM clock pins are taken off before the tree is built, and each then gets a BUFx12f of its own at the pin, driven from the input net of the nearest leaf buffer of the register tree, so that the macros are clocked at the leaf level with the flops.
+In the partition the tree builder makes the register tree from SLVT buffers, with clusters of at most 12 sinks within 30 um. The SRAM clock pins are taken off before the tree is built, and each then gets a BUFx12f of its own at the pin, driven from the input net of the nearest leaf buffer of the register tree, so that the macros are clocked at the leaf level with the flops. The builder leaves the clock port driving the tree's root, about 50 um into the core, and its first delay buffer. A BUFx12f placed at the pin takes both, so that the port drives one input on a short wire and the root's input stays within the clock transition limit.
 
 At the top, ``clk`` enters at the middle of the south edge, and two BUFx12f buffers carry it north through the column channel to the spine. From there a hub buffer in the spine row beside each partition's clock pin drives that pin alone, so that only a short net drops to the pin on M5. The tree builder makes the register tree of the top's own flops and clock gates from the same net. Its clusters keep a few registers far from the rest of their leaf (one hung 60 um away and was the top's latest clock pin), so a register more than 15 um from the centre of the other registers of its leaf net first moves to the leaf net of the same tree whose registers' centre is nearest, where that is at least 5 um closer. Each leaf buffer of the tree builder is then moved to the centre of the registers that it drives, because the builder keeps its buffers off the banks and left leaf buffers of the gated scale lines up to 70 um from their registers. The builder hangs the clock gates on a tree of their own and balances the register tree against the gates' clock pins rather than the gated registers, so a BUFx12f delay buffer goes ahead of whichever of the two trees is early while the gated and ungated registers' mean arrivals differ by more than 20 ps. The builder also balances the gates' clock pins among themselves with delay buffers, so a gate whose registers lie close to it comes out late. Every gate whose registers' mean arrival is more than 8 ps after the ungated registers' therefore takes its clock from the net further up its own branch that brings it closest to them. A balance loop then puts a BUFx12f delay buffer ahead of whichever side is early, the top's trees or the hubs, until the mean late arrival at the top's registers is within half a step of the mean arrival at the partitions' registers (the partition pin plus the latency that the partition view gives). The first step counts as one buffer's delay, 40 ps. Each activation bank gets a copy of the nearest leaf buffer of the ungated register tree at its clock pin, driven from the same net, as the SRAMs in the partition do. After routing, the ECO stage slows early clock gates: a gate whose earliest register comes more than 36 ps before the latest of the top's own clock pins at SS has the buffers of its subtree taken one flavour slower (SLVT to LVT to RVT, same footprint and pins, so no wire changes), a level at a time from the gate, while its latest register stays 1 ps before that pin, its registers' inputs keep 5 ps of hold at FF, no clock pin of the subtree passes 90% of the transition limit, and the worst setup slack stays above the lower of 5 ps and what it was.
 
@@ -1600,6 +1600,8 @@ Note that Icarus takes the ``else`` branch of an ``if`` whose condition is unkno
 **Scan shift.** ``scan_shift.py`` reads a stitched netlist and traces each chain from ``scan_in[i]`` to ``scan_out[i]`` through scan flops (``SI`` in, ``QN`` out), buffers, inverters and the scan ports of a hardened partition, whose netlist is given as a second file. A chain that stops, forks, loops or comes out at another port fails. The length of each chain is the number of scan flops on its path. The netlists are then simulated in Icarus Verilog with the kit's cell models, taken at run time from ``$FLOW_HOME/platforms/asap7/verilog/stdcell`` into ``build/checks``. The kit ships models of the RVT cells only, so each LVT and SLVT cell gets a renamed copy of its RVT model. Flop outputs get a delay of 10 ps in that copy to avoid races with flops behind deeper branches of the zero-delay clock tree. The macros use the models in ``rtl/models``. With ``scan_en`` at 1, every other input at 0 and all clocks running at 10 ns in phase, each chain is fed a random pattern for its length plus 64 cycles. Bit ``k`` must leave a chain of ``L`` flops after edge ``k + L - 1``, inverted when ``L`` is odd, because every ``SDFHx1`` inverts and the stitching adds no inverter. An inverter added to a chain, a scan enable tied off or a clock that does not reach a flop therefore fails in simulation even where the trace passes.
 
 **Flat timing.** ``flat_timing.tcl`` runs in OpenSTA, one corner a session (``FLAT_CORNER`` is ``ss`` or ``ff``), because the late clock arrival of one corner must not be mixed with the libraries of another. It reads the cell libraries of the corner before the macro libraries, so that times are in picoseconds as in the SDC. It links the top's final netlist with the partition's, reads the top's parasitics and the partition's for each of ``u_part0`` to ``u_part3`` (``read_spef -path``), reads the top's functional SDC that the hand-off carries (written out with plain values, so it may source no file and the check fails if it does) with the clock tree taken as built, and applies the typical-only macros' hold margin of ``flow/sdc/macro_hold.sdc`` to every macro clock pin of the flat design, which the top's SDC cannot name inside the partitions. The macros have a typical view only and use it at both corners. Every driver of a loaded net must carry parasitics, or a file was read against the wrong instance. At SS the late rising arrival of ``clk`` is taken at every register clock pin and every macro clock pin (``clk``, ``rclk``, ``wclk``) of both levels. The arrival is counted from the clock port and includes the delay of the SDC's driving cell at that port (about 25 ps), so the check is slightly stricter than the insertion delay of section Insertion delay and skew. Clock gates are not sinks. The spread is also taken inside each level: over the top's own registers and banks, and over the sinks of each partition, each at most 40 ps.
+
+**Transition limits.** ``slew_limits.tcl`` runs in OpenSTA on one level, one corner and one mode a session (``SLEW_CORNER`` is ``SS``, ``TT`` or ``FF``). It reads the cell libraries of the corner, the macros' typical libraries and, at the top, the partition's timing view for the corner. It then links the level's final netlist and reads its parasitics for the corner and the mode's SDC, with the clock tree taken as built and the clocks propagated. Every pin of a clock network is held to the clock limit of section Grade: the clock ports, the inputs and outputs of clock buffers, inverters and clock gates, and the clock pins of registers, macros and partitions. Every other pin is held to the data limit. A Liberty maximum transition below either limit takes its place. OpenSTA applies the SDC's clock limit to ideal clocks only, so the check reads the limit back from the SDC and compares each clock pin's slew with it. Every pin over its limit is listed with its slew and limit, worst first. A driver of a loaded net without parasitics, a clock pin without a slew, an SDC without both limits or a missing file fails the check. Sign-off writes parasitics for all three corners, and each corner's run fails if its file is missing.
 
 The make targets take their inputs from these variables, which the root ``Makefile`` may set.
 

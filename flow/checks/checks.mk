@@ -8,9 +8,14 @@ CHECKS_TOP_DB ?= build/wga_top/final.odb
 CHECKS_PART_NETLIST ?= build/signoff/wga_part/layout/final.v
 CHECKS_TOP_NETLIST ?= build/signoff/wga_top/layout/final.v
 CHECKS_PART_SPEF_SS ?= build/signoff/wga_part/parasitics/SS.spef
+CHECKS_PART_SPEF_TT ?= build/signoff/wga_part/parasitics/TT.spef
 CHECKS_PART_SPEF_FF ?= build/signoff/wga_part/parasitics/FF.spef
 CHECKS_TOP_SPEF_SS ?= build/signoff/wga_top/parasitics/SS.spef
+CHECKS_TOP_SPEF_TT ?= build/signoff/wga_top/parasitics/TT.spef
 CHECKS_TOP_SPEF_FF ?= build/signoff/wga_top/parasitics/FF.spef
+CHECKS_PART_LIB_SS ?= build/wga_part/views/wga_part_slow.lib
+CHECKS_PART_LIB_TT ?= build/wga_part/views/wga_part_typical.lib
+CHECKS_PART_LIB_FF ?= build/wga_part/views/wga_part_fast.lib
 CHECKS_TOP_SDC ?= $(HANDOFF_DIR)/wga_top.func.sdc
 
 CHECKS_OPENROAD := openroad -exit -no_init -threads 2
@@ -29,10 +34,11 @@ checks_expect = mkdir -p $(CHECKS_LOGS); $(3) > $(CHECKS_LOGS)/$(1).log 2>&1; st
 .PHONY: checks checks-placed checks-bad checks-four-state checks-slvt-share checks-utilization \
   checks-channels checks-clock-layers checks-scan-shift checks-flat-timing \
   checks-slvt-share-part checks-slvt-share-top checks-clock-layers-part checks-clock-layers-top \
-  checks-scan-shift-part checks-scan-shift-top
+  checks-scan-shift-part checks-scan-shift-top checks-slew-limits checks-slew-limits-part \
+  checks-slew-limits-top
 
 checks: checks-four-state checks-slvt-share checks-utilization checks-channels \
-  checks-clock-layers checks-scan-shift checks-flat-timing
+  checks-clock-layers checks-scan-shift checks-flat-timing checks-slew-limits
 
 checks-four-state:
 	@$(call checks_run,four_state,python3 flow/checks/four_state.py)
@@ -76,6 +82,19 @@ checks-flat-timing: $(CHECKS_TOP_SDC)
 	  PART_SPEF=$(CHECKS_PART_SPEF_FF) $(CHECKS_STA) flow/checks/flat_timing.tcl) ) || status=1; \
 	exit $$status
 
+# Each level runs at every corner in both modes, goes on past a failure so that
+# every figure is printed, and then fails. A corner whose SPEF is missing fails.
+checks_slew_runs = status=0; $(foreach corner,SS TT FF,$(foreach mode,func shift, \
+  ( $(call checks_run,slew_limits_$(1)_$(mode)_$(corner),SLEW_NETLIST=$(CHECKS_$(2)_NETLIST) SLEW_TOP=wga_$(1) \
+  SLEW_SPEF=$(CHECKS_$(2)_SPEF_$(corner)) SLEW_SDC=flow/sdc/wga_$(1).$(mode).sdc SLEW_CORNER=$(corner) \
+  $(if $(3),SLEW_LIBS=$($(3)_$(corner))) $(CHECKS_STA) flow/checks/slew_limits.tcl) ) || status=1;)) exit $$status
+
+checks-slew-limits: checks-slew-limits-part checks-slew-limits-top
+checks-slew-limits-part: $(GRADE_FILES)
+	@$(call checks_slew_runs,part,PART)
+checks-slew-limits-top: $(GRADE_FILES)
+	@$(call checks_slew_runs,top,TOP,CHECKS_PART_LIB)
+
 # placed partition in CI: SLVT is judged, utilization only reported
 checks-placed:
 	@$(call checks_run,slvt_share_placed,CHECK_DB=$(CHECKS_PART_PLACED_DB) $(CHECKS_OPENROAD) flow/checks/slvt_share.tcl)
@@ -110,3 +129,9 @@ checks-bad:
 	  TOP_NETLIST=$(CHECKS_CASES)/flat_top_level_skew.v PART_NETLIST=$(CHECKS_CASES)/flat_part.v \
 	  TOP_SPEF=$(CHECKS_CASES)/flat_top.spef PART_SPEF=$(CHECKS_CASES)/flat_part.spef \
 	  FLAT_SDC=$(CHECKS_CASES)/flat_small.sdc $(CHECKS_STA) flow/checks/flat_timing.tcl)
+	@$(call checks_run,good_slew_limits,SLEW_NETLIST=$(CHECKS_CASES)/slew_small.v SLEW_TOP=slew_small \
+	  SLEW_SPEF=$(CHECKS_CASES)/slew_good.spef SLEW_SDC=$(CHECKS_CASES)/slew_small.func.sdc SLEW_CORNER=SS \
+	  $(CHECKS_STA) flow/checks/slew_limits.tcl)
+	@$(call checks_expect,bad_slew_limits,2 on clock paths,SLEW_NETLIST=$(CHECKS_CASES)/slew_small.v \
+	  SLEW_TOP=slew_small SLEW_SPEF=$(CHECKS_CASES)/slew_bad.spef SLEW_SDC=$(CHECKS_CASES)/slew_small.func.sdc \
+	  SLEW_CORNER=SS $(CHECKS_STA) flow/checks/slew_limits.tcl)
