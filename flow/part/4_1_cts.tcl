@@ -99,6 +99,21 @@ foreach entry $macro_clock_pins {
     [[$pin getMTerm] getName] [$buffer getName] [$nearest getName]]
   incr index
 }
+
+# port buffer
+# The builder leaves the port driving the tree's root and the first delay buffer,
+# 50 um and 10 um away. Behind the port's BUFx4 that net read 75.9 ps of slew at
+# the root at SS against the 60 ps clock limit (signed-off fifth build). A buffer
+# at the pin takes both loads, so the port sees one input on a short wire.
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+set port_y [expr {[[$block getCoreArea] yMax] / 1000.0 - 1.0}]
+set port_buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net clk \
+  -location [list $port_x $port_y] -buffer_name clkbuf_port -net_name clknet_port]
+set port_buffer [sta::sta_to_db_inst $port_buffer]
+$port_buffer rename clkbuf_port
+[[$port_buffer findITerm Y] getNet] rename clknet_port
+[[$port_buffer findITerm Y] getNet] setSigType CLOCK
 global_connect
 
 detailed_placement
