@@ -196,7 +196,7 @@ Clocks
      - ring clock
      - 10 ns in both modes, asynchronous to ``clk``, common to every node of the ring
 
-``clk`` enters at the middle of the south edge. Two ``BUFx12f`` trunk buffers carry it north through the column channel to the spine, where a hub buffer beside each partition clock pin drives that pin alone, and the top's register tree hangs from the same net. Clock wiring above the leaf level runs on M6 and M7 at the top and on M5 and M6 in the partition. The chip clock tree must be balanced to the ``clk`` port of each engine. The aged insertion delay from that port to every sink is at most 600 ps, to match the neighbouring engines, split as 250 ps to the partition clock pins, 300 ps inside a partition and 50 ps of margin. Skew is at most 100 ps over all sinks, 40 ps inside each level and 20 ps between the four partition clock pins.
+``clk`` enters at the middle of the south edge. Three ``BUFx12f`` trunk buffers, the first at the port, carry it north through the column channel to the centre of the spine. On each side a spine buffer and a column buffer bring it to the hub buffers of the column's two partitions, and each hub stands beside a partition clock pin and drives that pin alone. The top's register tree hangs from the net at the spine centre. Inside the partition a buffer at the clock pin drives the tree's root, so the pin loads the hub with one buffer input. Clock wiring above the leaf level runs on M6 and M7 at the top and on M5 and M6 in the partition. The chip clock tree must be balanced to the ``clk`` port of each engine. The aged insertion delay from that port to every sink is at most 600 ps, to match the neighbouring engines, split as 250 ps to the partition clock pins, 300 ps inside a partition and 50 ps of margin. Skew is at most 100 ps over all sinks, 40 ps inside each level and 20 ps between the four partition clock pins.
 
 .. list-table:: Late clock arrival
    :header-rows: 1

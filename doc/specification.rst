@@ -751,7 +751,7 @@ Clock trees
 
 In the partition the tree builder makes the register tree from SLVT buffers, with clusters of at most 12 sinks within 30 um. The SRAM clock pins are taken off before the tree is built, and each then gets a BUFx12f of its own at the pin, driven from the input net of the nearest leaf buffer of the register tree, so that the macros are clocked at the leaf level with the flops. The builder leaves the clock port driving the tree's root, about 50 um into the core, and its first delay buffer. A BUFx12f placed at the pin takes both, so that the port drives one input on a short wire and the root's input stays within the clock transition limit.
 
-At the top, ``clk`` enters at the middle of the south edge, and two BUFx12f buffers carry it north through the column channel to the spine. From there a hub buffer in the spine row beside each partition's clock pin drives that pin alone, so that only a short net drops to the pin on M5. The tree builder makes the register tree of the top's own flops and clock gates from the same net. Its clusters keep a few registers far from the rest of their leaf (one hung 60 um away and was the top's latest clock pin), so a register more than 15 um from the centre of the other registers of its leaf net first moves to the leaf net of the same tree whose registers' centre is nearest, where that is at least 5 um closer. Each leaf buffer of the tree builder is then moved to the centre of the registers that it drives, because the builder keeps its buffers off the banks and left leaf buffers of the gated scale lines up to 70 um from their registers. The builder hangs the clock gates on a tree of their own and balances the register tree against the gates' clock pins rather than the gated registers, so a BUFx12f delay buffer goes ahead of whichever of the two trees is early while the gated and ungated registers' mean arrivals differ by more than 20 ps. The builder also balances the gates' clock pins among themselves with delay buffers, so a gate whose registers lie close to it comes out late. Every gate whose registers' mean arrival is more than 8 ps after the ungated registers' therefore takes its clock from the net further up its own branch that brings it closest to them. A balance loop then puts a BUFx12f delay buffer ahead of whichever side is early, the top's trees or the hubs, until the mean late arrival at the top's registers is within half a step of the mean arrival at the partitions' registers (the partition pin plus the latency that the partition view gives). The first step counts as one buffer's delay, 40 ps. Each activation bank gets a copy of the nearest leaf buffer of the ungated register tree at its clock pin, driven from the same net, as the SRAMs in the partition do. After routing, the ECO stage slows early clock gates: a gate whose earliest register comes more than 36 ps before the latest of the top's own clock pins at SS has the buffers of its subtree taken one flavour slower (SLVT to LVT to RVT, same footprint and pins, so no wire changes), a level at a time from the gate, while its latest register stays 1 ps before that pin, its registers' inputs keep 5 ps of hold at FF, no clock pin of the subtree passes 90% of the transition limit, and the worst setup slack stays above the lower of 5 ps and what it was.
+At the top, ``clk`` enters at the middle of the south edge. Three BUFx12f buffers, the first at the port, carry it north through the column channel to the centre of the spine. From there a spine buffer halfway to each column feeds a column buffer at the spine centre, which drives the hub buffers of the column's two partitions. Each hub stands in the spine row beside its partition's clock pin and drives that pin alone, so that only a short net drops to the pin on M5. Every net of this trunk is thus at most about 80 um long with at most three loads, because the 60 ps clock transition limit holds at every pin of the tree and not only at its sinks. The tree builder makes the register tree of the top's own flops and clock gates from the net at the spine centre. Its clusters keep a few registers far from the rest of their leaf (one hung 60 um away and was the top's latest clock pin), so a register more than 15 um from the centre of the other registers of its leaf net first moves to the leaf net of the same tree whose registers' centre is nearest, where that is at least 5 um closer. Each leaf buffer of the tree builder is then moved to the centre of the registers that it drives, because the builder keeps its buffers off the banks and left leaf buffers of the gated scale lines up to 70 um from their registers. The builder hangs the clock gates on a tree of their own and balances the register tree against the gates' clock pins rather than the gated registers, so a BUFx12f delay buffer goes ahead of whichever of the two trees is early while the gated and ungated registers' mean arrivals differ by more than 20 ps. The builder also balances the gates' clock pins among themselves with delay buffers, so a gate whose registers lie close to it comes out late. Every gate whose registers' mean arrival is more than 8 ps after the ungated registers' therefore takes its clock from the net further up its own branch that brings it closest to them. A balance loop then puts a BUFx12f delay buffer ahead of whichever side is early, the top's trees or the hubs, until the mean late arrival at the top's registers is within half a step of the mean arrival at the partitions' registers (the partition pin plus the latency that the partition view gives). The first step counts as one buffer's delay, 40 ps. Each activation bank gets a copy of the nearest leaf buffer of the ungated register tree at its clock pin, driven from the same net, as the SRAMs in the partition do. After routing, the ECO stage slows early clock gates: a gate whose earliest register comes more than 36 ps before the latest of the top's own clock pins at SS has the buffers of its subtree taken one flavour slower (SLVT to LVT to RVT, same footprint and pins, so no wire changes), a level at a time from the gate, while its latest register stays 1 ps before that pin, its registers' inputs keep 5 ps of hold at FF, no clock pin of the subtree passes 90% of the transition limit, and the worst setup slack stays above the lower of 5 ps and what it was.
 
 The global router does not apply the clock layer range of ``set_routing_layers`` to clock nets. At the end of the global-route stage of both levels the nets above the leaf level, walked from the clock ports as the clock layer check walks them, are therefore routed again on their own with the level's clock layers (M5 and M6 in the partition, M6 and M7 at the top) as the only layers, which replaces their guides. Below the clock layers these nets then have guides only at their pins.
 

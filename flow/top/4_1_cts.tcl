@@ -221,8 +221,11 @@ puts "cts: $moved leaf buffers moved to the centre of their registers"
 detailed_placement
 estimate_parasitics -placement
 
+# The first trunk buffer stands at the port, because the port's BUFx4 drove the
+# 46 um up to the next one with 62.7 ps of slew at SS on placed wires.
+set port_y [expr {[microns [[$block getCoreArea] yMin]] + 1.0}]
 set net clk
-foreach index {0 1} y [list [expr {$spine_low * 0.45}] [expr {$spine_low - 2.0}]] {
+foreach index {0 1 2} y [list $port_y [expr {$spine_centre / 2}] $spine_centre] {
   set net [clock_buffer $trunk_buffer $net {} [list $channel_x $y] clk_trunk_$index]
 }
 set spine_net $net
@@ -233,7 +236,7 @@ set spine_net $net
 # drops to the pin on M5. With one hub a column at the spine centre, each hub net
 # ran 55 um on M5 to its two pins (run wga_top-route-2).
 set partition_pins {}
-set hub_pins {}
+set columns [dict create]
 foreach name {u_part0 u_part1 u_part2 u_part3} {
   set clock_pin [[$block findInst $name] findITerm clk]
   $clock_pin connect [$block findNet $spine_net]
@@ -241,7 +244,21 @@ foreach name {u_part0 u_part1 u_part2 u_part3} {
   set hub_y [expr {$y < $spine_centre ? $y + 1.5 : $y - 1.5}]
   clock_buffer $trunk_buffer $spine_net [list $name/clk] [list $x $hub_y] clk_hub_$name
   lappend partition_pins $name/clk
-  lappend hub_pins clk_hub_$name/A
+  dict lappend columns [expr {$x < $channel_x ? "west" : "east"}] [list clk_hub_$name/A $x]
+}
+
+# The spine net that fed the four hubs itself carried 380 um of wire to 81 um on
+# either side of the channel, and the hubs read 127 ps of slew at SS against the
+# 60 ps clock limit (signed-off fifth build). A column buffer at the spine centre
+# now drives the two hubs of its column, behind a buffer halfway along the spine.
+set hub_pins {}
+dict for {side hubs} $columns {
+  set column_x [expr {([lindex $hubs 0 1] + [lindex $hubs end 1]) / 2}]
+  clock_buffer $trunk_buffer $spine_net [lmap hub $hubs {lindex $hub 0}] \
+    [list $column_x $spine_centre] clk_column_$side
+  clock_buffer $trunk_buffer $spine_net [list clk_column_$side/A] \
+    [list [expr {($column_x + $channel_x) / 2}] $spine_centre] clk_spine_$side
+  lappend hub_pins clk_spine_$side/A
 }
 
 # clock gates against the register tree
