@@ -462,6 +462,113 @@ foreach clock_pin $bank_clock_pins {
   puts [format "bank %s on %s, beside %s" $name [$buffer getName] [$nearest getName]]
 }
 
+# clock slew
+# The clock limit holds at every pin of the tree. On the first build with the
+# rebuilt trunk, sign-off's extraction read up to 74.8 ps at SS behind clock gates
+# of the smallest size (62.8 ps on placed wires), 63.8 ps at leaf buffers 35 to
+# 85 um from their driver, and 69 ps at the bank buffers, whose feed ran 71 to
+# 77 um round the banks and read 51.7 ps on placed wires. So every clock pin is
+# held to 50 ps on placed wires. A gate that misses takes the next size. A tree
+# buffer that misses gets a copy, driven from its own input net, for the half of
+# its loads on the far side, and both move to the centre of their loads, so that
+# no load gains a level. The trunk, spine, column, hub and bank buffers stay.
+set slew_target 50.0
+set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+proc load_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+proc clock_net_faults {} {
+  set faults [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::slew_target} continue
+    set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+    if {![dict exists $faults $name] || [lindex [dict get $faults $name] 0] < $slew} {
+      dict set faults $name [list $slew [get_full_name $pin]]
+    }
+  }
+  return $faults
+}
+set copies 0
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set faults [clock_net_faults]
+  if {![dict size $faults]} break
+  set changed 0
+  dict for {name fault} $faults {
+    lassign $fault slew pin
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICGx[0-9]+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      set next [lindex $gate_sizes [expr {[lsearch -exact $gate_sizes $size] + 1}]]
+      if {$next eq ""} {
+        puts [format "clock slew: %s %.1f ps at %s, no larger gate" $name $slew $pin]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+      puts [format "clock slew: %s %.1f ps at %s, %s to %s" $name $slew $pin $master $next]
+      incr changed
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[regexp {^clk_(trunk|spine|column|hub|leaf_bank)_} $name] || ![string match BUF* $master] || [llength $loads] < 2} {
+      puts [format "clock slew: %s %.1f ps at %s, left" $name $slew $pin]
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [pin_centre $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [pin_centre $iterm] $axis]}]]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lmap entry [lrange $ordered 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set far [lmap entry [lrange $ordered $half end] {lindex $entry 0}]
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_copy_$copies]
+    set copy_net [odb::dbNet_create $block clknet_copy_$copies]
+    incr copies
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach buffer [list $inst $copy] group [list $near $far] {
+      lassign [load_centre $group] x y
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "clock slew: %s %.1f ps at %s, %d loads to %s" $name $slew $pin [llength $far] [$copy getName]]
+    incr changed
+  }
+  if {!$changed} break
+  detailed_placement
+}
+estimate_parasitics -placement
+set worst {0 none}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
+}
+puts [format "clock slew: %d copies, worst clock pin %.1f ps at %s on placed wires" $copies {*}$worst]
+
 global_connect
 
 detailed_placement
