@@ -751,7 +751,7 @@ Clock trees
 
 In the partition the tree builder makes the register tree from SLVT buffers, with clusters of at most 12 sinks within 30 um. The SRAM clock pins are taken off before the tree is built, and each then gets a BUFx12f of its own at the pin, driven from the input net of the nearest leaf buffer of the register tree, so that the macros are clocked at the leaf level with the flops. The builder leaves the clock port driving the tree's root, about 50 um into the core, and its first delay buffer. A BUFx12f placed at the pin takes both, so that the port drives one input on a short wire and the root's input stays within the clock transition limit.
 
-At the top, ``clk`` enters at the middle of the south edge. Three BUFx12f buffers, the first at the port, carry it north through the column channel to the centre of the spine. From there a spine buffer halfway to each column feeds a column buffer at the spine centre, which drives the hub buffers of the column's two partitions. Each hub stands in the spine row beside its partition's clock pin and drives that pin alone, so that only a short net drops to the pin on M5. Every net of this trunk is thus at most about 80 um long with at most three loads, because the 60 ps clock transition limit holds at every pin of the tree and not only at its sinks. The tree builder makes the register tree of the top's own flops and clock gates from the net at the spine centre. Its clusters keep a few registers far from the rest of their leaf (one hung 60 um away and was the top's latest clock pin), so a register more than 15 um from the centre of the other registers of its leaf net first moves to the leaf net of the same tree whose registers' centre is nearest, where that is at least 5 um closer. Each leaf buffer of the tree builder is then moved to the centre of the registers that it drives, because the builder keeps its buffers off the banks and left leaf buffers of the gated scale lines up to 70 um from their registers. The builder hangs the clock gates on a tree of their own and balances the register tree against the gates' clock pins rather than the gated registers, so a BUFx12f delay buffer goes ahead of whichever of the two trees is early while the gated and ungated registers' mean arrivals differ by more than 20 ps. The builder also balances the gates' clock pins among themselves with delay buffers, so a gate whose registers lie close to it comes out late. Every gate whose registers' mean arrival is more than 8 ps after the ungated registers' therefore takes its clock from the net further up its own branch that brings it closest to them. A balance loop then puts a BUFx12f delay buffer ahead of whichever side is early, the top's trees or the hubs, until the mean late arrival at the top's registers is within half a step of the mean arrival at the partitions' registers (the partition pin plus the latency that the partition view gives). The first step counts as one buffer's delay, 40 ps. Each activation bank gets a copy of the nearest leaf buffer of the ungated register tree at its clock pin, driven from the same net, as the SRAMs in the partition do. After routing, the ECO stage slows early clock gates: a gate whose earliest register comes more than 36 ps before the latest of the top's own clock pins at SS has the buffers of its subtree taken one flavour slower (SLVT to LVT to RVT, same footprint and pins, so no wire changes), a level at a time from the gate, while its latest register stays 1 ps before that pin, its registers' inputs keep 5 ps of hold at FF, no clock pin of the subtree passes 90% of the transition limit, and the worst setup slack stays above the lower of 5 ps and what it was.
+At the top, ``clk`` enters at the middle of the south edge. Three BUFx12f buffers, the first at the port, carry it north through the column channel to the centre of the spine. From there a spine buffer halfway to each column feeds a column buffer at the spine centre, which drives the hub buffers of the column's two partitions. Each hub stands in the spine row beside its partition's clock pin and drives that pin alone, so that only a short net drops to the pin on M5. Every net of this trunk is thus at most about 80 um long with at most three loads, because the 60 ps clock transition limit holds at every pin of the tree and not only at its sinks. The tree builder makes the register tree of the top's own flops and clock gates from the net at the spine centre. Its clusters keep a few registers far from the rest of their leaf (one hung 60 um away and was the top's latest clock pin), so a register more than 15 um from the centre of the other registers of its leaf net first moves to the leaf net of the same tree whose registers' centre is nearest, where that is at least 5 um closer. Each leaf buffer of the tree builder is then moved to the centre of the registers that it drives, because the builder keeps its buffers off the banks and left leaf buffers of the gated scale lines up to 70 um from their registers. The builder hangs the clock gates on a tree of their own and balances the register tree against the gates' clock pins rather than the gated registers, so a BUFx12f delay buffer goes ahead of whichever of the two trees is early while the gated and ungated registers' mean arrivals differ by more than 20 ps. The builder also balances the gates' clock pins among themselves with delay buffers, so a gate whose registers lie close to it comes out late. Every gate whose registers' mean arrival is more than 8 ps after the ungated registers' therefore takes its clock from the net further up its own branch that brings it closest to them. A balance loop then puts a BUFx12f delay buffer ahead of whichever side is early, the top's trees or the hubs, until the mean late arrival at the top's registers is within half a step of the mean arrival at the partitions' registers (the partition pin plus the latency that the partition view gives). The first step counts as one buffer's delay, 40 ps. Each activation bank gets a copy of the nearest leaf buffer of the ungated register tree at its clock pin, driven from the same net, as the SRAMs in the partition do. Every clock pin of the top is then held to 50 ps of transition on placed wires, below the 60 ps limit because extraction after routing read up to a third more on nets round the banks and a fifth more behind the smallest clock gates. A clock gate that misses takes the next larger size, and a tree buffer that misses gets a copy, driven from its own input net, which takes the half of its loads on the far side. Both buffers then move to the centre of their loads, so that no sink gains a level. The trunk, spine, column, hub and bank buffers stay as placed. After routing, the ECO stage slows early clock gates: a gate whose earliest register comes more than 36 ps before the latest of the top's own clock pins at SS has the buffers of its subtree taken one flavour slower (SLVT to LVT to RVT, same footprint and pins, so no wire changes), a level at a time from the gate, while its latest register stays 1 ps before that pin, its registers' inputs keep 5 ps of hold at FF, no clock pin of the subtree passes 90% of the transition limit, and the worst setup slack stays above the lower of 5 ps and what it was.
 
 The global router does not apply the clock layer range of ``set_routing_layers`` to clock nets. At the end of the global-route stage of both levels the nets above the leaf level, walked from the clock ports as the clock layer check walks them, are therefore routed again on their own with the level's clock layers (M5 and M6 in the partition, M6 and M7 at the top) as the only layers, which replaces their guides. Below the clock layers these nets then have guides only at their pins.
 
@@ -1603,6 +1603,8 @@ Note that Icarus takes the ``else`` branch of an ``if`` whose condition is unkno
 
 **Transition limits.** ``slew_limits.tcl`` runs in OpenSTA on one level, one corner and one mode a session (``SLEW_CORNER`` is ``SS``, ``TT`` or ``FF``). It reads the cell libraries of the corner, the macros' typical libraries and, at the top, the partition's timing view for the corner. It then links the level's final netlist and reads its parasitics for the corner and the mode's SDC, with the clock tree taken as built and the clocks propagated. Every pin of a clock network is held to the clock limit of section Grade: the clock ports, the inputs and outputs of clock buffers, inverters and clock gates, and the clock pins of registers, macros and partitions. Every other pin is held to the data limit. A Liberty maximum transition below either limit takes its place. OpenSTA applies the SDC's clock limit to ideal clocks only, so the check reads the limit back from the SDC and compares each clock pin's slew with it. Every pin over its limit is listed with its slew and limit, worst first. A driver of a loaded net without parasitics, a clock pin without a slew, an SDC without both limits or a missing file fails the check. Sign-off writes parasitics for all three corners, and each corner's run fails if its file is missing.
 
+**Pin uncertainty.** ``pin_uncertainty.tcl`` runs in OpenSTA on one level and one mode. It links the level's final netlist, reads the mode's SDC, writes it back and takes every pin that carries a clock uncertainty of its own, which are the macro clock pins of section Grade. Each such pin must have both a setup and a hold uncertainty, and ``clk`` must be the only clock that reaches it, because a pin's uncertainty holds for every clock at the pin and its setup value of 40 ps meets the bar of ``clk`` only. At the top the check stands in for sign-off's uncertainty item, which holds the pins' setup value to the 300 ps bar of ``ring_clk`` as well.
+
 The make targets take their inputs from these variables, which the root ``Makefile`` may set.
 
 .. list-table::
@@ -1616,8 +1618,10 @@ The make targets take their inputs from these variables, which the root ``Makefi
      - ``build/wga_part/3_4_detail_place.odb``
    * - ``CHECKS_PART_NETLIST``, ``CHECKS_TOP_NETLIST``
      - ``build/signoff/NAME/layout/final.v``
-   * - ``CHECKS_PART_SPEF_SS``, ``CHECKS_PART_SPEF_FF`` and the same for the top
-     - ``build/signoff/NAME/parasitics/SS.spef`` and ``FF.spef``
+   * - ``CHECKS_PART_SPEF_SS``, ``CHECKS_PART_SPEF_TT``, ``CHECKS_PART_SPEF_FF`` and the same for the top
+     - ``build/signoff/NAME/parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``
+   * - ``CHECKS_PART_LIB_SS``, ``CHECKS_PART_LIB_TT``, ``CHECKS_PART_LIB_FF``
+     - ``build/wga_part/views/wga_part_slow.lib``, ``_typical.lib`` and ``_fast.lib``
    * - ``CHECKS_TOP_SDC``
      - ``build/handoff/wga_top.func.sdc``, written by ``make handoff`` rules from the mode SDC
 
@@ -1653,3 +1657,9 @@ The make targets take their inputs from these variables, which the root ``Makefi
    * - ``flat_timing``
      - ``flat_top_level_skew.v``, whose two top registers are clocked five buffers apart
      - spread of 156 ps inside the top over the 40 ps level limit
+   * - ``slew_limits``
+     - ``slew_small.v`` with ``slew_bad.spef``, whose clock port net is a wire of 300 ohm and 24 fF (``slew_good.spef``, with short nets, must pass)
+     - two clock pins over 60 ps
+   * - ``pin_uncertainty``
+     - ``slew_small.v`` with ``pin_uncertainty_bad.sdc``, whose clock is named ``ring_clk`` and which gives a flop a hold uncertainty alone (``pin_uncertainty_good.sdc`` must pass)
+     - three faults

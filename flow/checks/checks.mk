@@ -35,10 +35,10 @@ checks_expect = mkdir -p $(CHECKS_LOGS); $(3) > $(CHECKS_LOGS)/$(1).log 2>&1; st
   checks-channels checks-clock-layers checks-scan-shift checks-flat-timing \
   checks-slvt-share-part checks-slvt-share-top checks-clock-layers-part checks-clock-layers-top \
   checks-scan-shift-part checks-scan-shift-top checks-slew-limits checks-slew-limits-part \
-  checks-slew-limits-top
+  checks-slew-limits-top checks-pin-uncertainty checks-pin-uncertainty-part checks-pin-uncertainty-top
 
 checks: checks-four-state checks-slvt-share checks-utilization checks-channels \
-  checks-clock-layers checks-scan-shift checks-flat-timing checks-slew-limits
+  checks-clock-layers checks-scan-shift checks-flat-timing checks-slew-limits checks-pin-uncertainty
 
 checks-four-state:
 	@$(call checks_run,four_state,python3 flow/checks/four_state.py)
@@ -95,6 +95,20 @@ checks-slew-limits-part: $(GRADE_FILES)
 checks-slew-limits-top: $(GRADE_FILES)
 	@$(call checks_slew_runs,top,TOP,CHECKS_PART_LIB)
 
+# Sign-off holds a pin's setup uncertainty to the bar of every clock of the mode,
+# ring_clk's 300 ps too, so at the top this check stands in: every pin with an
+# uncertainty of its own carries both checks and is reached by clk alone.
+checks_pin_runs = status=0; $(foreach mode,func shift, \
+  ( $(call checks_run,pin_uncertainty_$(1)_$(mode),PIN_NETLIST=$(CHECKS_$(2)_NETLIST) PIN_TOP=wga_$(1) \
+  PIN_SDC=flow/sdc/wga_$(1).$(mode).sdc $(if $(3),PIN_LIBS=$(3)) $(CHECKS_STA) flow/checks/pin_uncertainty.tcl) ) \
+  || status=1;) exit $$status
+
+checks-pin-uncertainty: checks-pin-uncertainty-part checks-pin-uncertainty-top
+checks-pin-uncertainty-part: $(GRADE_FILES)
+	@$(call checks_pin_runs,part,PART)
+checks-pin-uncertainty-top: $(GRADE_FILES)
+	@$(call checks_pin_runs,top,TOP,$(CHECKS_PART_LIB_TT))
+
 # placed partition in CI: SLVT is judged, utilization only reported
 checks-placed:
 	@$(call checks_run,slvt_share_placed,CHECK_DB=$(CHECKS_PART_PLACED_DB) $(CHECKS_OPENROAD) flow/checks/slvt_share.tcl)
@@ -135,3 +149,7 @@ checks-bad:
 	@$(call checks_expect,bad_slew_limits,2 on clock paths,SLEW_NETLIST=$(CHECKS_CASES)/slew_small.v \
 	  SLEW_TOP=slew_small SLEW_SPEF=$(CHECKS_CASES)/slew_bad.spef SLEW_SDC=$(CHECKS_CASES)/slew_small.func.sdc \
 	  SLEW_CORNER=SS $(CHECKS_STA) flow/checks/slew_limits.tcl)
+	@$(call checks_run,good_pin_uncertainty,PIN_NETLIST=$(CHECKS_CASES)/slew_small.v PIN_TOP=slew_small \
+	  PIN_SDC=$(CHECKS_CASES)/pin_uncertainty_good.sdc $(CHECKS_STA) flow/checks/pin_uncertainty.tcl)
+	@$(call checks_expect,bad_pin_uncertainty,3 faults,PIN_NETLIST=$(CHECKS_CASES)/slew_small.v \
+	  PIN_TOP=slew_small PIN_SDC=$(CHECKS_CASES)/pin_uncertainty_bad.sdc $(CHECKS_STA) flow/checks/pin_uncertainty.tcl)

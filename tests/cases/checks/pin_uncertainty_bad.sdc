@@ -1,0 +1,6 @@
+create_clock -name ring_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+set_clock_uncertainty -setup 40 [get_pins bank/clk]
+set_clock_uncertainty -hold 17.2 [get_pins bank/clk]
+set_clock_uncertainty -hold 17.2 [get_pins second/CLK]

@@ -1,0 +1,5 @@
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+set_clock_uncertainty -setup 40 [get_pins bank/clk]
+set_clock_uncertainty -hold 17.2 [get_pins bank/clk]
