@@ -188,6 +188,33 @@ dict for {root nets} $trees {
 }
 puts "cts: $rehung registers moved to a nearer leaf net of their tree"
 
+proc load_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+proc drives_clock_sinks {net {levels 1}} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isClocked]} { return 1 }
+  }
+  if {$levels > 1} {
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$load getMaster] getName]]
+          && [drives_clock_sinks [[$load findITerm Y] getNet] [expr {$levels - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # leaf buffers beside their registers
 # The tree builder keeps its buffers off the banks. Where the registers of a
 # gated scale line ring a bank, leaf buffers stood up to 45 um from their
@@ -218,6 +245,32 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "cts: $moved leaf buffers moved to the centre of their registers"
+
+# The register tree's buffers above the leaves then follow them, because their
+# nets had been stretched to 85 um and read up to 63.8 ps at leaf buffer inputs.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_*_clk_regs [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  set drives_leaves 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend loads $iterm
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]] && [drives_clock_sinks [[$load findITerm Y] getNet]]} {
+      set drives_leaves 1
+    }
+  }
+  if {!$drives_leaves} continue
+  lassign [load_centre $loads] centre_x centre_y
+  lassign [$inst getLocation] x y
+  if {abs([microns $x] - $centre_x) + abs([microns $y] - $centre_y) < 5.0} continue
+  $inst setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+  incr moved
+}
+puts "cts: $moved buffers above the leaves moved to the centre of their loads"
 detailed_placement
 estimate_parasitics -placement
 
@@ -436,6 +489,9 @@ set leaves [leaf_buffers $register_root]
 # (read_spef takes the slashes as hierarchy), so the flow timed the bank clock nets
 # without wires and read the banks 13.2 ps earlier than sign-off (trial on run
 # wga_top-route-18: 371.5 against 384.7 ps at SS).
+# The leaf is the one whose driver stands nearest the bank, since the copy's
+# input wire runs from that driver: taken by the leaf's own place, the feed of
+# two banks ran 71 and 77 um round the banks and read 69 ps of slew at SS.
 set bank_index 0
 foreach clock_pin $bank_clock_pins {
   set name [[$clock_pin getInst] getName]
@@ -443,8 +499,14 @@ foreach clock_pin $bank_clock_pins {
   set nearest ""
   set best_distance inf
   foreach buffer $leaves {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs([microns $x] - $pin_x) + abs([microns $y] - $pin_y)}]
+    set feed [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_centre $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set nearest $buffer
@@ -469,21 +531,14 @@ foreach clock_pin $bank_clock_pins {
 # 85 um from their driver, and 69 ps at the bank buffers, whose feed ran 71 to
 # 77 um round the banks and read 51.7 ps on placed wires. So every clock pin is
 # held to 50 ps on placed wires. A gate that misses takes the next size. A tree
-# buffer that misses gets a copy, driven from its own input net, for the half of
-# its loads on the far side, and both move to the centre of their loads, so that
-# no load gains a level. The trunk, spine, column, hub and bank buffers stay.
+# buffer next to the sinks that misses gets a copy, driven from its own input
+# net, for the half of its loads on the far side, and both move to the centre of
+# their loads, so that no load gains a level. Higher up, where copies put long
+# wires on the net above, a buffer that misses takes the next size. The trunk,
+# spine, column, hub and bank buffers stay.
 set slew_target 50.0
 set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-proc load_centre {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [pin_centre $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
+set upper_sizes {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
 proc clock_net_faults {} {
   set faults [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -528,8 +583,20 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {[regexp {^clk_(trunk|spine|column|hub|leaf_bank)_} $name] || ![string match BUF* $master] || [llength $loads] < 2} {
+    if {[regexp {^clk_(trunk|spine|column|hub|leaf_bank)_} $name] || ![string match BUF* $master]} {
       puts [format "clock slew: %s %.1f ps at %s, left" $name $slew $pin]
+      continue
+    }
+    if {[llength $loads] < 2 || ![drives_clock_sinks $net 2]} {
+      regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size flavour
+      set next [lindex $upper_sizes [expr {[lsearch -exact $upper_sizes $size] + 1}]]
+      if {$next eq ""} {
+        puts [format "clock slew: %s %.1f ps at %s, left" $name $slew $pin]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster ${next}_ASAP7_75t_$flavour]
+      puts [format "clock slew: %s %.1f ps at %s, %s to %s" $name $slew $pin $master $next]
+      incr changed
       continue
     }
     set xs [lmap iterm $loads {lindex [pin_centre $iterm] 0}]
