@@ -63,6 +63,25 @@ foreach round {1 2 3} {
 }
 puts "eco: $swapped drivers swapped to SLVT"
 if {[llength $kept]} { puts "eco: drivers kept (flops, SLVT already or no SLVT twin): [join $kept {, }]" }
+
+# A pin still over the limit behind a driver that is SLVT already takes the RVT
+# flavour of its own cell, whose input is the lightest. On the sixth build's top,
+# an SLVT BUFx2 drove 84 um to one load at 150.02 ps (run wga_top-signoff-21).
+# The setup step below leaves these cells alone.
+set light_loads {}
+foreach pin [get_pins -hierarchical *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::grade(max_transition_data_ps) || [get_property $pin direction] ne "input"} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base flavour]} continue
+  set lighter [$db findMaster ${base}_ASAP7_75t_R]
+  if {$lighter eq "NULL"} continue
+  puts [format "eco: %s %s -> %s, input slew %.2f ps" [$inst getName] [[$inst getMaster] getName] [$lighter getName] $slew]
+  $inst swapMaster $lighter
+  lappend swaps [$inst getName] [$lighter getName]
+  lappend light_loads [$inst getName]
+}
 report_check_types -max_slew -violators
 
 # The top's own clock pins: early gates slowed, without new routing
@@ -251,7 +270,7 @@ foreach round {1 2 3} {
       if {$pin eq "" || [get_property $pin direction] ne "output"} continue
       set cell [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [$cell getMaster]
-      if {[$master isSequential] || [$master isBlock]} continue
+      if {[$master isSequential] || [$master isBlock] || [$cell getName] in $light_loads} continue
       if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} continue
       set hold [get_property $pin slack_min]
       if {$hold eq "" || $hold < $hold_floor_ps || [dict exists $chosen [$cell getName]]} continue
