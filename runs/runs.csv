@@ -131,3 +131,16 @@ wga_part-trunk-17,wga_part,6_1_final with TRUNK_AHEAD=1 (clock_layers PASS: 57.8
 wga_part-signoff-15,wga_part,signoff with TRUNK_AHEAD=1 (SIGNOFF PASS),202.1,0.0,1.7,0,0,,46200,e56a6f9 (as wga_part-trunk-17),2026-12-23,runs/trunk_ahead_3.rst
 wga_top-trunk-13,wga_top,6_2_final with TRUNK_AHEAD=1 (clock_layers PASS: 141.22 um below M6; own spread 64.5 ps),11.7,,-15.3,0,0,,30683,e56a6f9 (as wga_part-trunk-17),2026-12-23,runs/trunk_ahead_3.rst
 wga_top-signoff-19,wga_top,signoff with TRUNK_AHEAD=1 (failed: slack; hold -3.95 ps at FF),,,-4.0,0,0,,,e56a6f9 (as wga_part-trunk-17),2026-12-23,runs/trunk_ahead_3.rst
+wga_part-route-14,wga_part,6_1_final (port buffer at the clock pin),183.6,0.0,1.8,0,0,7734,46118,37a44e9 (build 6 from an empty folder),2026-12-24,runs/clock_slew_1.rst
+wga_part-signoff-16,wga_part,signoff (SIGNOFF PASS; slew_limits pass: clock 52.0 ps at SS),193.9,0.0,1.8,0,0,,46122,37a44e9 (as wga_part-route-14),2026-12-24,runs/clock_slew_1.rst
+wga_part-signoff-17,wga_part,signoff --record (SIGNOFF PASS),193.9,0.0,1.8,0,0,,46122,37a44e9 (as wga_part-route-14),2026-12-24,runs/clock_slew_1.rst
+wga_top-cts-3,wga_top,4_1_cts trial on views of the placed partition (trunk pins 37.5 ps placed),,,,,,,,c7f7928 (trial folder),2026-12-24,runs/clock_slew_1.rst
+wga_top-grt-3,wga_top,5_1_global_route trial (trunk pins 38.2 ps at global route),,,,,,,,c7f7928 (trial folder),2026-12-24,runs/clock_slew_1.rst
+wga_top-route-23,wga_top,6_2_final (trunk rebuilt; 18 clock pins over 60 ps),34.6,0.0,-6.7,0,0,,30791,c7f7928 (build 6),2026-12-24,runs/clock_slew_1.rst
+wga_top-signoff-20,wga_top,signoff (failed: slack hold -0.08 ps at FF; electrical 151.2 ps data; sdc ring_clk bar),33.8,0.0,-0.1,0,0,,,c7f7928 (copy of wga_top-route-23),2026-12-24,runs/clock_slew_1.rst
+wga_top-route-24,wga_top,6_2_final (slew repair at every level; 79.2 ps at a root copy; spread 52.0 ps),20.0,,5.3,0,0,,,f01b18c (build 6),2026-12-24,runs/clock_slew_1.rst
+wga_top-cts-4,wga_top,4_1_cts trial on the placement of wga_top-route-24 (worst clock pin 54.7 ps placed),,,,,,,,e2ca215 (trial folder),2026-12-24,runs/clock_slew_1.rst
+wga_top-route-25,wga_top,6_2_final (clock pins within 53.0 ps; spread 43.4 ps),18.1,0.0,7.3,0,0,,31226,e2ca215 (build 6),2026-12-24,runs/clock_slew_1.rst
+wga_top-signoff-21,wga_top,signoff --record (failed: electrical 150.02 ps at one data pin),7.7,0.0,7.3,0,0,,,e2ca215 (as wga_top-route-25),2026-12-24,runs/clock_slew_1.rst
+wga_top-route-26,wga_top,6_2_final (ECO from 5_3: one load to RVT),18.1,0.0,7.3,0,0,,31226,f53ab83 (build 6),2026-12-24,runs/clock_slew_1.rst
+wga_top-signoff-22,wga_top,signoff --record (SIGNOFF OPEN: sdc tool row),7.7,0.0,7.3,0,0,,,as wga_top-route-26,2026-12-24,runs/clock_slew_1.rst

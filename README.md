@@ -4,9 +4,16 @@ nefta-wga is the weight-gradient accumulation engine of an on-device training NP
 
 ![routed top with its four partitions](runs/wga_top_routed.png)
 
-The design is **not signed off**. The build of commit e56a6f9 from an empty folder (the fifth build, runs/signoff_clean_5.rst), with the top's repairs of runs/top_repairs_1.rst, gives `SIGNOFF PASS` at both levels: the partition with 27 checks (run `wga_part-signoff-14`) and the top with 28 (run `wga_top-signoff-18`), die-area goals included, both recorded into runs/signoff.csv; `signoff run --release` was not run on it. The partition came out as in the fourth clean build (commit 5648b82, runs/signoff_clean_4.rst): the same flow figures and the same recorded sign-off figures. Every project check passes (four-state, SLVT, utilization, channels, scan shift at both levels, flat timing at SS and FF with the 40 ps spread inside each level) except one: the clock trunk layer check fails at both levels, and stands in signoff/pending with its figure, cause and the attempts that missed. The flow can also route the clock trunk ahead of the signal route (`make TRUNK_AHEAD=1`, runs/trunk_ahead_2.rst): with it the clock trunk layer check passes at both levels, but no build made with it has passed sign-off at both levels (runs/trunk_ahead_3.rst: the partition signed off, the top missed hold by 3.95 ps at FF), so the default flow is still the route that the fifth build signed off.
+The design is **not signed off**. The sixth build ran from an empty folder in this checkout's flow (partition at commit 37a44e9, top at f53ab83, runs/clock_slew_1.rst). The partition gives `SIGNOFF PASS` with 29 checks (run `wga_part-signoff-16`, recorded again as `wga_part-signoff-17`). The top gives `SIGNOFF OPEN` with 28 checks passed (run `wga_top-signoff-22`, recorded): its one open item is sign-off's uncertainty check, which holds the bank clock pins' 40 ps setup uncertainty to the 300 ps bar of `ring_clk`, a clock that never reaches them, and stands in signoff/pending as a `tool:` row with the project check `pin_uncertainty` in its place. Every pin of both clock trees now meets the 60 ps clock transition limit at SS, TT and FF in both modes (project check `slew_limits`). Two project checks fail: the clock trunk layer check at both levels, as in every earlier build, and flat timing at SS (setup -29.9 ps, the top's own spread 43.4 ps against 40), which the fifth build passed and the new clock tree broke. Both stand in signoff/pending with their figures. `signoff run --release` was not run. The flow can also route the clock trunk ahead of the signal route (`make TRUNK_AHEAD=1`, runs/trunk_ahead_2.rst and runs/trunk_ahead_3.rst), which passes the clock trunk layer check at both levels but has not signed off the top, so the default flow is the usual route.
 
 ## Closed and open
+
+Closed in the sixth build (runs/clock_slew_1.rst):
+
+- every pin of a clock tree, not only the register clock pins, meets the 60 ps clock transition limit. In the partition a BUFx12f at the clock pin drives the tree's root, which the port's BUFx4 drove over 50 um (75.9 ps at SS before, 24.8 ps now). At the top the trunk starts with a buffer at the port and reaches the hubs through spine and column buffers (the hubs read 127.3 ps before, 20.1 ps now), and the tree stage holds every clock pin to 50 ps on placed wires by sizing clock gates, copying buffers next to the sinks and sizing higher ones. The worst clock pin is 52.0 ps in the partition and 53.0 ps at the top, at SS (`slew_limits` on the sign-off files of `wga_part-signoff-17` and `wga_top-signoff-22`);
+- the macro clock pins carry both a setup uncertainty (40 ps, the clock's own) and a hold uncertainty (17.2 ps), in both modes at both levels (`pin_uncertainty`);
+- the top's ECO stage gives a load still over the data transition limit behind an SLVT driver the RVT flavour of its cell; one pin read 150.02 ps in run `wga_top-signoff-21` and 149.9 ps after the swap.
+
 
 Closed in the fifth build (runs/top_repairs_1.rst, runs/signoff_clean_5.rst):
 
@@ -30,9 +37,14 @@ Closed in release 1.0's build:
 
 Open (records in runs/):
 
-- clock trunk layers: partition 239.51 um below M5 in 19 faults (all five builds, run `wga_part-route-13` in the fifth), top 476.82 um below M6 in 57 faults (the fifth, run `wga_top-route-22`; 516.61 um in 74 faults in the third and fourth). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). A sixth attempt put that route into the flow, behind `make TRUNK_AHEAD=1` (stages `5_2_trunk_stacks` and `5_2_trunk_upper`, flow/scripts/trunk_ahead.tcl, runs/trunk_ahead_2.rst), with the trunk held fixed through the signal route by encoding its wire with fixed paths, patches included (read from the wire's raw words; `make check-trunk-selftest` in `make test` checks the re-encoding and fails on two bad copies). Both levels then routed with no violation and the signal route left every trunk net as it was; the clock trunk layer check passed on the final databases: partition 57.81 um of pin access below M5 (run `wga_part-trunk-15`), top 147.29 um below M6 (run `wga_top-trunk-12`), no fault at either level. Sign-off of that build failed: at the partition, the routing check found one end-of-line keep-out gap of 0.042 um between two pieces of one trunk net on M5, where the stack's and the upper part's via enclosures stop short of each other (run `wga_part-signoff-13`); the upper step now fills such gaps, and the partition routed again with the fill has none left, routes with no violation and keeps 57.81 um in the clock layer check (run `wga_part-trunk-16`, where sign-off's routing check, run alone, passed); at the top, setup missed by 0.95 ps at SS on one endpoint, from the input `load_valid` to `u_load/entry[0][59]` (run `wga_top-signoff-17`; the flow's own figure was +5.4 ps), and `levels` failed on the partition's result. Flat timing at SS failed too (setup -13.2 ps, TNS -38.7 ps, the top's own spread 42.0 ps against 40), and the top's scan shift check timed out at 1800 s under load and was not run again. A second build with that route and the repaired top (runs/trunk_ahead_3.rst) passed the partition's whole sign-off (run `wga_part-signoff-15`, 57.81 um) and the check at the top (141.22 um below M6, no fault), but the top's own clock pins spread over 64.5 ps at SS, which the trim step did not narrow, and its sign-off missed hold by 3.95 ps at FF on 7 endpoints from `load_valid` to `u_load/ready_q`, clocked 45 ps after the port's reference register (run `wga_top-signoff-19`). Until one `make TRUNK_AHEAD=1 signoff` passes, the default stays the route that the fifth build signed off.
+- flat timing at SS on the sixth build: setup -29.9 ps (TNS -43.0 ps) from `scan_in[6]` into `u_part1/act_q[0][16]` (SI), and the top's own clock pins spread over 43.4 ps against 40 (runs/clock_slew_1.rst). The extra trunk levels and the ECO trim put the top's own pins about 35 ps later against the partitions' early registers. FF passes (setup +169.1 ps, hold +1.8 ps). The fifth build's tree passed (+6.5 ps, 37.0 ps), but it broke the clock transition limit;
+- clock trunk layers: partition 239.34 um below M5 in 20 faults (run `wga_part-route-14`; 239.51 um in 19 faults in the five builds before), top 486.58 um below M6 in 77 faults (run `wga_top-route-26`; 476.82 um in 57 faults in the fifth build, 516.61 um in 74 faults in the third and fourth). The global router ignores the clock layer range, so both levels route their trunk nets again alone on the clock layers, which removes every trunk guide below them. The detailed router still lays pin-access jogs of 1 to 3 um, joins pins that stand within 2 um (a clock gate and its balance buffer, four gates and their leaf buffer) on M2 to M5 inside their own cells' guides, and, in the partition, lays horizontal M4 runs of up to 9.8 um outside the guides. At the top, a trunk-first route and keep-outs round the trunk cells made no difference. In the partition, a trunk-first detailed route with blockages below M5 except a window round each trunk pin (a trial in flow/trials, runs/wga_part_route_5.rst) left 157.94 um in 5 faults, where clock gates of different trunk nets stand less than 1 um apart, but did not converge with smaller windows, and its route of the other nets once stopped in the tool. A fourth attempt at both levels (flow/trials/trunk_rip.tcl, runs/trunk_rip_1.rst) routed only the faulty trunk nets again on the routed database, with blockages below the clock layers round them except windows at the trunk pins: it took the top from 52 to 13 faulty nets and the partition from 13 to 2, but left 134 and 166 violations that the router could not clear, and the route of the nets it had cleared stopped in the tool (`DRT-1231`) at both levels. A fifth (flow/trials/trunk_ahead.tcl, runs/trunk_ahead_1.rst) routed the trunk ahead of every other net, from via stacks to pin boxes on the lowest clock layer and then on the clock layers alone: the trunk alone had no fault at either level (runs `wga_top-trunk-8` and `wga_part-trunk-11`), and at the top the signal route around it left 160.45 um below M6 in 8 faults on 5 nets (run `wga_top-trunk-11`), where the router had moved trunk pieces near pins, since it reads a net as fixed only from its encoded wire; held as special wiring instead, the trunk passed the check but sign-off's routing check and extraction failed (run `wga_top-trunk-9`). A sixth attempt put that route into the flow, behind `make TRUNK_AHEAD=1` (stages `5_2_trunk_stacks` and `5_2_trunk_upper`, flow/scripts/trunk_ahead.tcl, runs/trunk_ahead_2.rst), with the trunk held fixed through the signal route by encoding its wire with fixed paths, patches included (read from the wire's raw words; `make check-trunk-selftest` in `make test` checks the re-encoding and fails on two bad copies). Both levels then routed with no violation and the signal route left every trunk net as it was; the clock trunk layer check passed on the final databases: partition 57.81 um of pin access below M5 (run `wga_part-trunk-15`), top 147.29 um below M6 (run `wga_top-trunk-12`), no fault at either level. Sign-off of that build failed: at the partition, the routing check found one end-of-line keep-out gap of 0.042 um between two pieces of one trunk net on M5, where the stack's and the upper part's via enclosures stop short of each other (run `wga_part-signoff-13`); the upper step now fills such gaps, and the partition routed again with the fill has none left, routes with no violation and keeps 57.81 um in the clock layer check (run `wga_part-trunk-16`, where sign-off's routing check, run alone, passed); at the top, setup missed by 0.95 ps at SS on one endpoint, from the input `load_valid` to `u_load/entry[0][59]` (run `wga_top-signoff-17`; the flow's own figure was +5.4 ps), and `levels` failed on the partition's result. Flat timing at SS failed too (setup -13.2 ps, TNS -38.7 ps, the top's own spread 42.0 ps against 40), and the top's scan shift check timed out at 1800 s under load and was not run again. A second build with that route and the repaired top (runs/trunk_ahead_3.rst) passed the partition's whole sign-off (run `wga_part-signoff-15`, 57.81 um) and the check at the top (141.22 um below M6, no fault), but the top's own clock pins spread over 64.5 ps at SS, which the trim step did not narrow, and its sign-off missed hold by 3.95 ps at FF on 7 endpoints from `load_valid` to `u_load/ready_q`, clocked 45 ps after the port's reference register (run `wga_top-signoff-19`). Until one `make TRUNK_AHEAD=1 signoff` passes, the default stays the route that the fifth build signed off.
 
-Thin margins, not failures: hold at FF is +0.19 ps inside the partition, on a scan path from the drain's shadow registers to the PE array across 45 ps of clock skew, and +1.3 ps in flat timing; flat setup at SS is +6.5 ps; the top's own spread is 37.0 ps against 40; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
+## Known issues
+
+The clock transition limit and the macro pin uncertainty, which sign-off does not show in full, are checked by the project's `slew_limits` and `pin_uncertainty`. On the sixth build every item reported against the fifth build passes: `wga_part:electrical:slew/*` (worst clock pin 52.0 ps at SS), `wga_top:electrical:slew/*` (53.0 ps at SS), `wga_part:sdc:uncertainty/*` and `wga_top:sdc:uncertainty/*` (both values on every macro clock pin). The margins are thin at the top: one data pin reads 149.9 ps against 150 at SS, and the worst clock pin keeps 7 ps. Sign-off's own `wga_top:sdc:uncertainty/*` item fails on the new setup value and is listed as a `tool:` row, as described above.
+
+Thin margins, not failures: hold at FF is +1.75 ps inside the partition, on a scan path from the drain's shadow registers to the PE array, and +1.8 ps in flat timing; top setup at SS is +7.7 ps; hold at the activation banks rests on their typical-only view, so its figures are estimates; and the sign-off DRC deck runs on a sample of the top's windows (173 of 864).
 
 Known weakness of the tools, worked round: in the top's ECO stage, after flavour swaps, `worst_slack` and `report_worst_slack` read -1015.6 ps where every path group's worst path read +24.2 ps (runs/wga_top_route_7.rst); the stage reads worst slacks from the paths.
 
@@ -47,30 +59,32 @@ The RTL was frozen at commit d9a0b3c. Since then only two top modules changed, e
 
 ## Targets and results
 
-All figures come from the fifth build (commit e56a6f9 from an empty folder, runs/signoff_clean_5.rst), whose partition and its recorded figures equal the third and fourth clean builds', and the runs named. The project's own checks (flow/checks, `make checks`) ran on that build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
+Figures come from the sixth build (runs/clock_slew_1.rst) and the runs named. Rows that name a run of the fifth build (runs/signoff_clean_5.rst) were not measured again. The project's own checks (flow/checks, `make checks`) ran on the sixth build's databases and sign-off files. Release 1.0's figures are in runs/signoff_clean_1.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 27 checks passed, figures recorded (`--record`) | `wga_part-signoff-14` |
-| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed (the DRC deck ran on 173 of the die's 864 windows, as the command draws them), figures recorded (`--record`) | `wga_top-signoff-18` |
+| Sign-off, partition | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, figures recorded (`--record`) | `wga_part-signoff-16`, `wga_part-signoff-17` |
+| Sign-off, top | `SIGNOFF PASS` | `SIGNOFF OPEN`, 28 checks passed, `sdc` open on a `tool:` row, figures recorded (`--record`) | `wga_top-signoff-22` |
 | Die area goals | partition at most 15,470 um2, top at most 81,900 um2 | 15,467 and 81,900 um2 | as above |
-| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +203.1 ps (SS), hold +0.19 ps (FF) and +20.6 ps (SS); shift setup +4,697.9 ps; TNS 0 | `wga_part-signoff-14` |
-| Core clock, top | as above, partitions by their Liberty views | setup +21.1 ps (SS), hold +7.5 ps (FF, both modes) and +20.2 ps (SS); shift hold +13.3 ps (TT), and +251.1 ps (FF) and +476.5 ps (SS) from `scan_en` into the ring domain; shift setup +705.2 ps; TNS 0 | `wga_top-signoff-18`; flow/scripts/report_enable_hold.tcl on its files |
-| Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup +6.5 ps, hold +20.2 ps; FF: setup +187.2 ps, hold +1.3 ps; TNS 0; pass | `flat_timing` on the sign-off files |
+| Core clock, partition | 1.25 ns, setup at SS, hold at SS and FF, grade derates, extracted | setup +193.9 ps (SS), hold +1.75 ps (FF); shift setup +4,700.7 ps, shift hold +31.0 ps (SS); TNS 0 | `wga_part-signoff-17` |
+| Core clock, top | as above, partitions by their Liberty views | setup +7.7 ps (SS), hold +7.3 ps (FF, both modes), shift hold +13.7 ps (SS) and +13.3 ps (TT); shift setup +959.7 ps; TNS 0 | `wga_top-signoff-22` |
+| Flat timing | setup and hold across the hierarchy at SS and FF | SS: setup -29.9 ps (TNS -43.0 ps), hold +13.7 ps, fail; FF: setup +169.1 ps, hold +1.8 ps, pass | `flat_timing` on the sign-off files |
 | Throughput | at least 1.0 position per cycle per partition | 1.0 (`bench_positions_per_cycle`) | sign-off bench, `test=workload` |
-| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,200 placed | `wga_part-signoff-14` |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 22,979 at synthesis, 31,083 placed | `wga_top-signoff-18` |
-| SLVT share | at most 35% per level | partition 23.9%, top 13.1% | `slvt_share` on the final databases |
-| Partition utilization | 54% (52 to 56) | 53.8% | `utilization` on the final partition |
+| Partition cells | planned 22,000, ceiling 44,000 | 40,936 at synthesis (ROWS 3), 46,122 placed | `wga_part-signoff-17` |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 22,979 at synthesis, 31,226 placed | `wga_top-route-26` |
+| SLVT share | at most 35% per level | partition 24.0%, top 12.6% | `slvt_share` on the final databases |
+| Partition utilization | 54% (52 to 56) | 53.7% | `utilization` on the final partition |
 | Channels between partitions | at most 12 um | 10.422 um | `channels` on the final top |
-| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps late at SS; flat: 394.9 ps latest at SS over 23,436 clock pins | `wga_part-signoff-12` (same layout), `flat_timing` |
-| Skew | 100 ps flat, 40 ps per level | flat 50.7 ps; at most 37.0 ps inside one level, the top's own clock pins (`flat_timing`; 37.0 ps in the ECO stage's trim log); the sign-off command's figure 32.3 ps in the partition (`wga_part-signoff-12`, same layout) | as named |
-| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.51 um of trunk wire below M5 (19 faults); top 476.82 um below M6 (57 faults): missed, listed. With `TRUNK_AHEAD=1` (runs/trunk_ahead_3.rst): partition 57.81 um, signed off; top 141.22 um, no fault, not signed off (hold -3.95 ps at FF) | `clock_layers` on the final databases; `wga_part-signoff-15`, `wga_top-trunk-13`, `wga_top-signoff-19` |
+| Insertion delay, aged | at most 600 ps flat, 300 ps in the partition | partition: mean 229.7 ps at SS (sign-off's port reference); flat: 436.7 ps latest at SS over 23,436 clock pins | `wga_part-signoff-17`, `flat_timing` |
+| Skew | 100 ps flat, 40 ps per level | flat 59.3 ps; the top's own clock pins 43.4 ps, over the level limit (`flat_timing`; 43.4 ps in the ECO stage's trim log) | as named |
+| Clock trunk layers | M5-M6 partition, M6-M7 top | partition 239.34 um of trunk wire below M5 (20 faults); top 486.58 um below M6 (77 faults): missed, listed. With `TRUNK_AHEAD=1` (runs/trunk_ahead_3.rst, fifth build's tree): partition 57.81 um, signed off; top 141.22 um, no fault, not signed off | `clock_layers` on the final databases; `wga_part-signoff-15`, `wga_top-trunk-13`, `wga_top-signoff-19` |
+| Clock transition | 60 ps at every clock pin, 150 ps on data, at SS, TT and FF in both modes | partition: clock 52.0 ps, data 130.7 ps (SS); top: clock 53.0 ps, data 149.9 ps (SS); pass | `slew_limits` on the sign-off files |
+| Macro pin uncertainty | setup and hold on every macro clock pin | 10 pins in the partition, 4 at the top, each with both and reached by `clk` alone; pass | `pin_uncertainty` |
 | Hold margin at typical-only macros | 7.2 ps beyond the clock's 10 ps at every macro clock pin | met: the SDCs of both modes carry it and every hold figure above includes it | as named |
-| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.51% VDD, 0.49% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-14`, `wga_top-signoff-18` |
+| Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.39% VDD, 0.50% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-17`, `wga_top-signoff-22` |
 | Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass | `scan_shift` on the sign-off netlists |
 | Four-state reset | no control output unknown after reset | pass, 15 control outputs known from cycle 32 to 2,064 | `four_state` |
-| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches, mutants 96.7% with the partition's reset bench (only mutant 2, an idle bank read that no port shows, survives); top 99.8% lines, 98.9% branches, mutants 100% | `wga_part-signoff-14`, `wga_top-signoff-18` |
+| Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches; top 99.84% lines, 98.94% branches; mutants pass at both levels | `wga_part-signoff-17`, `wga_top-signoff-22` |
 
 Runs are listed in runs/runs.csv, each with its record in runs/; runs/signoff.csv holds the figures that the sign-off command recorded from this build.
 
@@ -87,7 +101,7 @@ The hand-off is built by `make handoff` from a build into build/handoff, and the
 | Partition | [runs/wga_part_placed.png](runs/wga_part_placed.png) | [runs/wga_part_routed.png](runs/wga_part_routed.png) |
 | Top | [runs/wga_top_placed.png](runs/wga_top_placed.png) | [runs/wga_top_routed.png](runs/wga_top_routed.png) |
 
-The placed pictures are drawn by flow/scripts/layout_picture.py from the placed databases of the first placement runs (`klayout -zz -r flow/scripts/layout_picture.py -rd layout=DEF -rd lefs=LEFS -rd out=PNG`), the routed ones by flow/part/6_3_picture.py from the final GDS, the partition's of the third clean build and the top's of the fifth build (`make part-picture top-picture`).
+The placed pictures are drawn by flow/scripts/layout_picture.py from the placed databases of the first placement runs (`klayout -zz -r flow/scripts/layout_picture.py -rd layout=DEF -rd lefs=LEFS -rd out=PNG`), the routed ones by flow/part/6_3_picture.py from the final GDS, both of the sixth build (`make part-picture top-picture`).
 
 ## Using the repository
 
