@@ -99,6 +99,12 @@ report_check_types -max_slew -violators
 # stays 1 ps before that latest pin, its registers' inputs keep 5 ps of hold at
 # FF, no clock pin of the subtree passes 90% of the grade's clock transition
 # limit, and the worst setup slack stays above the lower of 5 ps and what it was.
+# The latest pin counts only up to half the window after the partitions'
+# registers' mean (their pins' mean arrival and the view's latency): on the sixth
+# build the banks came 36 ps after that mean, the trim moved the gates up towards
+# them, and the top's own mean ended 15.7 ps after the partitions' registers
+# (run wga_top-route-26), which flat timing missed on the inputs into the
+# partitions.
 set trim_window_ps 36.0
 set trim_slew_ps [expr {0.9 * $::grade(max_transition_clock_ps)}]
 set trim_hold_floor_ps 5.0
@@ -184,7 +190,10 @@ proc subtree_slew {buffers registers} {
 }
 set own_pins [own_clock_pins]
 lassign [arrival_range $own_pins] earliest latest
-puts [format "trim: top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+set partition_mean [expr {[mean_arrival [get_pins u_part*/clk]] + [partition_clock_latency slow]}]
+set trim_ceiling [expr {$partition_mean + $trim_window_ps / 2}]
+puts [format "trim: top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps, mean %.1f ps; partitions' registers %.1f ps" \
+  $earliest $latest [expr {$latest - $earliest}] [mean_arrival $own_pins] $partition_mean]
 puts [format "trim: clock pin slew guard %.1f ps" $trim_slew_ps]
 set trimmed 0
 set settled {}
@@ -192,6 +201,7 @@ set slew_swaps $swaps
 foreach round {1 2 3 4 5 6 7 8} {
   set changed 0
   lassign [arrival_range $own_pins] earliest latest
+  set latest [expr {min($latest, $trim_ceiling)}]
   foreach gate [[ord::get_db_block] getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $settled} continue
     lassign [gate_subtree $gate] levels registers
@@ -239,7 +249,8 @@ foreach round {1 2 3 4 5 6 7 8} {
   if {!$changed} break
 }
 lassign [arrival_range $own_pins] earliest latest
-puts [format "trim: %d buffer swaps; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps" $trimmed $earliest $latest [expr {$latest - $earliest}]]
+puts [format "trim: %d buffer swaps; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps, mean %.1f ps" \
+  $trimmed $earliest $latest [expr {$latest - $earliest}] [mean_arrival $own_pins]]
 
 # Setup on the routed wires, without new routing
 # In the clean build a partition scan input, fed from the west edge across the
@@ -250,6 +261,11 @@ puts [format "trim: %d buffer swaps; top's own clock pins %.1f to %.1f ps at SS,
 # (-0.95 ps against +5.4 ps, run wga_top-signoff-17), so 5 ps was too little.
 set setup_margin_ps 15.0
 set hold_floor_ps 20.0
+# The core scan inputs are timed 30 ps tighter here as after the tree and at
+# global route (flow/top/4_2_repair.tcl), since flat timing reads their paths
+# into the partitions later than the views do.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay {*}[at_mean_arrival clk] -max 780 $core_scan_in
 set quickened 0
 # The paths are read into names before any other query, because a query that
 # brings the timing up to date frees them.
