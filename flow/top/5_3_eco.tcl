@@ -252,6 +252,56 @@ lassign [arrival_range $own_pins] earliest latest
 puts [format "trim: %d buffer swaps; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps, mean %.1f ps" \
   $trimmed $earliest $latest [expr {$latest - $earliest}] [mean_arrival $own_pins]]
 
+# Late gates quickened, without new routing
+# The trim slows early gates only. On the seventh build's placement the tree
+# left one scale line's gate 15 ps after the top's own mean, with the latest
+# registers of the top (408 to 423 ps against a mean of 400 ps), and its buffers
+# are of SLVT already. A gate whose latest register comes more than the trim
+# window after the earliest of the top's own clock pins takes the next faster
+# flavour of its own cell (RVT to LVT to SLVT), same footprint and pins, one step
+# a round. A step stands only while the gate's earliest register stays 1 ps
+# after that earliest pin, its registers' inputs keep the trim's hold floor at
+# FF, no clock pin of its subtree passes the trim's slew guard, and the worst
+# setup slack stays above the lower of the trim's setup floor and what it was.
+set trim_faster {R L L SL}
+set quickened_gates 0
+foreach round {1 2} {
+  set changed 0
+  lassign [arrival_range $own_pins] earliest latest
+  foreach gate [[ord::get_db_block] getInsts] {
+    set master [[$gate getMaster] getName]
+    if {![regexp {^(ICG\w+)_ASAP7_75t_(R|L)$} $master -> base flavour]} continue
+    lassign [gate_subtree $gate] levels registers
+    if {![llength $registers]} continue
+    lassign [arrival_range $registers] group_early group_late
+    if {$group_late <= $earliest + $trim_window_ps} continue
+    set faster [$db findMaster ${base}_ASAP7_75t_[dict get $trim_faster $flavour]]
+    if {$faster eq "NULL"} continue
+    set setup_before [setup_slack]
+    $gate swapMaster $faster
+    lassign [arrival_range $registers] new_early new_late
+    set hold [register_input_hold $registers]
+    set slew [subtree_slew [concat {*}$levels] $registers]
+    set setup [setup_slack]
+    set fine [expr {$new_early >= $earliest + 1.0 && $hold >= $trim_hold_floor_ps && $slew <= $trim_slew_ps
+      && $setup >= min($setup_before, $trim_setup_floor_ps)}]
+    puts [format "quicken: %s to %s: registers %.1f-%.1f ps to %.1f-%.1f ps, hold %.1f ps, slew %.1f ps, setup %.1f ps: %s" \
+      [$gate getName] [$faster getName] $group_early $group_late $new_early $new_late $hold $slew $setup \
+      [expr {$fine ? "kept" : "undone"}]]
+    if {$fine} {
+      lappend swaps [$gate getName] [$faster getName]
+      incr quickened_gates
+      incr changed
+    } else {
+      $gate swapMaster [$db findMaster $master]
+    }
+  }
+  if {!$changed} break
+}
+lassign [arrival_range $own_pins] earliest latest
+puts [format "quicken: %d gates; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps, mean %.1f ps" \
+  $quickened_gates $earliest $latest [expr {$latest - $earliest}] [mean_arrival $own_pins]]
+
 # Setup on the routed wires, without new routing
 # In the clean build a partition scan input, fed from the west edge across the
 # spine, missed setup at SS by 13 ps once routed (run wga_top-route-13). Every
