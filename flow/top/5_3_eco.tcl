@@ -302,6 +302,75 @@ lassign [arrival_range $own_pins] earliest latest
 puts [format "quicken: %d gates; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps, mean %.1f ps" \
   $quickened_gates $earliest $latest [expr {$latest - $earliest}] [mean_arrival $own_pins]]
 
+# Leaves at either end, without new routing
+# After the gates, the ends of the seventh build's spread were leaves of the
+# register tree and a bank: leaves of SLVT at 388.3 ps, and at 422.7 ps a bank
+# buffer that the tree stage had given the RVT flavour to slow it, and at
+# 426.2 ps a leaf of two registers at the end of a long wire (routed database
+# of run wga_top-route-27). A leaf buffer of the top's own clock pins whose pins
+# come more than the trim window after the earliest of them takes the next faster
+# flavour, and one whose pins come more than the window before the latest takes
+# the next slower one. A step stands only while the leaf's pins stay 1 ps inside
+# the other end, the mean of the top's own clock pins stays within 5 ps after the
+# partitions' registers, and the trim's hold, slew and setup guards hold.
+proc own_leaf_drivers {pins} {
+  set leaves [dict create]
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} { dict lappend leaves [$driver getName] $pin }
+    }
+  }
+  return $leaves
+}
+set leaf_steps 0
+foreach round {1 2 3} {
+  set changed 0
+  dict for {name sinks} [own_leaf_drivers $own_pins] {
+    lassign [arrival_range $own_pins] earliest latest
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $slew_swaps $name] >= 0 || ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} continue
+    lassign [arrival_range $sinks] group_early group_late
+    if {$group_late > $earliest + $trim_window_ps && $flavour ne "SL"} {
+      set next [$db findMaster ${base}_ASAP7_75t_[dict get $trim_faster $flavour]]
+      set late_end 1
+    } elseif {$group_early < $latest - $trim_window_ps && $flavour ne "R"} {
+      set next [$db findMaster ${base}_ASAP7_75t_[dict get $trim_slower $flavour]]
+      set late_end 0
+    } else {
+      continue
+    }
+    if {$next eq "NULL"} continue
+    set setup_before [setup_slack]
+    $inst swapMaster $next
+    lassign [arrival_range $sinks] new_early new_late
+    set hold [register_input_hold $sinks]
+    set slew [subtree_slew [list $inst] $sinks]
+    set setup [setup_slack]
+    set mean [mean_arrival $own_pins]
+    set inside [expr {$late_end ? $new_early >= $earliest + 1.0 : $new_late <= $latest - 1.0}]
+    set fine [expr {$inside && $mean <= $partition_mean + 5.0 && $hold >= $trim_hold_floor_ps
+      && $slew <= $trim_slew_ps && $setup >= min($setup_before, $trim_setup_floor_ps)}]
+    puts [format "leaf: %s %s to %s: pins %.1f-%.1f ps to %.1f-%.1f ps, mean %.1f ps, hold %.1f ps, slew %.1f ps, setup %.1f ps: %s" \
+      $name $master [$next getName] $group_early $group_late $new_early $new_late $mean $hold $slew $setup \
+      [expr {$fine ? "kept" : "undone"}]]
+    if {$fine} {
+      lappend swaps $name [$next getName]
+      incr leaf_steps
+      incr changed
+    } else {
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
+  if {!$changed} break
+}
+lassign [arrival_range $own_pins] earliest latest
+puts [format "leaf: %d swaps; top's own clock pins %.1f to %.1f ps at SS, spread %.1f ps, mean %.1f ps" \
+  $leaf_steps $earliest $latest [expr {$latest - $earliest}] [mean_arrival $own_pins]]
+
 # Setup on the routed wires, without new routing
 # In the clean build a partition scan input, fed from the west edge across the
 # spine, missed setup at SS by 13 ps once routed (run wga_top-route-13). Every
@@ -330,7 +399,10 @@ foreach round {1 2 3} {
   set chosen {}
   foreach entry $paths {
     lassign $entry endpoint names
-    set slack [get_property [get_pins $endpoint] slack_max]
+    # an endpoint may be an output port (scan_out[5] in the seventh build)
+    set object [get_pins -quiet $endpoint]
+    if {$object eq ""} { set object [get_ports -quiet $endpoint] }
+    set slack [get_property $object slack_max]
     foreach name $names {
       set pin [get_pins -quiet $name]
       if {$pin eq "" || [get_property $pin direction] ne "output"} continue
