@@ -144,3 +144,8 @@ wga_top-route-25,wga_top,6_2_final (clock pins within 53.0 ps; spread 43.4 ps),1
 wga_top-signoff-21,wga_top,signoff --record (failed: electrical 150.02 ps at one data pin),7.7,0.0,7.3,0,0,,,e2ca215 (as wga_top-route-25),2026-12-24,runs/clock_slew_1.rst
 wga_top-route-26,wga_top,6_2_final (ECO from 5_3: one load to RVT),18.1,0.0,7.3,0,0,,31226,f53ab83 (build 6),2026-12-24,runs/clock_slew_1.rst
 wga_top-signoff-22,wga_top,signoff --record (SIGNOFF OPEN: sdc tool row),7.7,0.0,7.3,0,0,,,as wga_top-route-26,2026-12-24,runs/clock_slew_1.rst
+wga_top-cts-5,wga_top,4_1_cts trial on the placement of wga_top-route-26 (own pins 388.8-423.2 ps; mean 400.0 against 396.8),,,,,,,,46e5a46 (trial folder),2026-12-24,runs/clock_balance_1.rst
+wga_top-grt-4,wga_top,5_1_global_route trial on wga_top-cts-5 (scan inputs 30 ps tighter),-0.2,,14.3,,,69198,30773,46e5a46 (trial folder),2026-12-24,runs/clock_balance_1.rst
+wga_top-route-27,wga_top,6_2_final (build 7 from 4_1_cts; own pins 390.4-426.2 ps; mean 400.8 against 397.6),18.4,0.0,9.3,0,,69198,30773,3c3369c (build 7),2026-12-24,runs/clock_balance_1.rst
+wga_part-signoff-18,wga_part,signoff --record (SIGNOFF PASS; 28 checks),193.9,0.0,1.8,0,0,,46122,37a44e9 (as wga_part-route-14),2026-12-24,runs/clock_balance_1.rst
+wga_top-signoff-23,wga_top,signoff --record (SIGNOFF OPEN: sdc tool row; flat_timing SS +12.1 ps; own spread 35.8 ps),12.7,0.0,9.3,0,0,,,as wga_top-route-27,2026-12-24,runs/clock_balance_1.rst
