@@ -85,7 +85,7 @@ Figures come from the seventh build (runs/clock_balance_1.rst): the top built ag
 | Macro pin uncertainty | setup and hold on every macro clock pin | 10 pins in the partition, 4 at the top, each with both and reached by `clk` alone; pass | `pin_uncertainty` |
 | Hold margin at typical-only macros | 7.2 ps beyond the clock's 10 ps at every macro clock pin | met: the SDCs of both modes carry it and every hold figure above includes it | as named |
 | Static IR drop | 1.0% partition, 2.0% top (3% together) | partition 0.39% VDD, 0.50% VSS; top 0.81% VDD, 1.23% VSS fed at the modeled bumps | `wga_part-signoff-17`, `wga_top-signoff-22` |
-| Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass (sixth build; the run on the seventh build's top netlist had not finished at this commit) | `scan_shift` on the sign-off netlists |
+| Scan shift | every chain shifts | partition: 2 chains of 2,259 flops; top: 11 chains (its own three and the four partitions' two each) of 109 to 2,660 flops, 2,724 shift cycles, pass (the top on the seventh build's netlist, the partition on the sixth build's, which is unchanged) | `scan_shift` on the sign-off netlists |
 | Four-state reset | no control output unknown after reset | pass, 15 control outputs known from cycle 32 to 2,064 | `four_state` |
 | Bench, coverage, mutants | pass at both levels; 90% lines and branches | partition 100% lines, 99.2% branches; top 99.84% lines, 98.94% branches; mutants pass at both levels | `wga_part-signoff-17`, `wga_top-signoff-22` |
 
